@@ -1,0 +1,227 @@
+Munia-RX interface specification
+================================
+
+This document gives what is seen at the ports and registers of ``munia_chip`` (the core's ports carry the same names).
+The arithmetic behind the results is in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     -
+     - core clock, 140 MHz (25 MHz in scan)
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - chip reset, low active, at least 200 ns
+   * - ``afe_clk``
+     - in
+     -
+     - AFE bus clock, 50 MHz, data on both edges
+   * - ``afe_frame``
+     - in
+     - ``afe_clk``, both edges
+     - high with the first nibble of a word
+   * - ``afe_data[3:0]``
+     - in
+     - ``afe_clk``, both edges
+     - word nibbles, most significant first
+   * - ``fr_clk``
+     - in
+     -
+     - framer bus clock, 25 MHz
+   * - ``fr_valid``
+     - in
+     - ``fr_clk`` rising
+     - a symbol on this edge
+   * - ``fr_pair[1:0]``
+     - in
+     - ``fr_clk`` rising
+     - pair of the symbol
+   * - ``fr_sym[4:0]``
+     - in
+     - ``fr_clk`` rising
+     - PAM-32 code ``c``, level ``2c - 31``
+   * - ``dd_clk``
+     - out
+     -
+     - forwarded clock, ``clk``/4 (35 MHz)
+   * - ``dd_data[3:0]``
+     - out
+     - ``dd_clk`` rising
+     - one serial line per pair: start bit, then ``u``, ``v[2]``, ``v[1]``, ``v[0]``
+   * - ``spi_sclk``
+     - in
+     -
+     - SPI clock, up to 10 MHz, runs only during a frame
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - frame select, low active
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk`` rising
+     - command and write data
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk`` rising
+     - read data; driven (low outside a read's data phase), not three-state
+   * - ``irq``
+     - out
+     - ``clk``
+     - high while an enabled ``IRQ_STATUS`` bit is set
+   * - ``led_sync[3:0]``
+     - out
+     - static
+     - pair ``p`` decodes and is not erased
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - ``clk``
+     - scan chains (stitched in the layout)
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - static
+     - scan test mode: clock muxes to ``clk``, reset synchronizers bypassed, SRAMs disabled
+   * - ``bist_done``
+     - out
+     - ``clk``
+     - the last BIST run has ended
+   * - ``bist_fail``
+     - out
+     - ``clk``
+     - the last BIST run found a fault in some macro
+
+SPI frames
+----------
+
+A frame is 48 rising edges of ``spi_sclk`` with ``spi_cs_n`` low: bits 47 to 40 are the command (bit 47 is 1 for a
+read, bits 46 to 40 the address), bits 39 to 32 are turnaround and ignored, bits 31 to 0 are data. ``spi_mosi`` is
+sampled on each rising edge. For a read, ``spi_miso`` changes after the rising edges that sample bits 32 to 1 and the
+master samples data bit ``i`` on the rising edge that samples MOSI bit ``i``. A write takes effect on the 48th edge; a
+frame that ends earlier is dropped. Extra edges after the 48th are ignored until ``spi_cs_n`` goes high. The SPI
+logic needs ``clk`` running and ``spi_cs_n`` high for at least 100 ns between frames.
+
+Registers
+---------
+
+32-bit registers; unlisted bits read 0 and ignore writes. Reset values are those after the chip reset; the engine
+reset does not change registers (except as noted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4D520001
+     - identification
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - 0 ``SOFT_RESET`` (1 holds the engine in reset); 1 ``BIST_START`` (write 1 starts a run, reads 0)
+   * - 0x02
+     - ``ADAPT``
+     - RW
+     - 0x0000000F
+     - 3:0 ``PAIR_EN`` (adaptation per pair); 4 ``FFE_EN``; 5 ``EC_EN``; 6 ``DFE_EN``
+   * - 0x03
+     - ``MU``
+     - RW
+     - 0x00000888
+     - 3:0 ``MU_FFE``; 7:4 ``MU_EC``; 11:8 ``MU_DFE`` (step shifts)
+   * - 0x04
+     - ``SLICER``
+     - RW
+     - 0
+     - 2 bits per pair, pair 0 in 1:0: 0 PAM-32, 1 zero, 2 two-level
+   * - 0x05
+     - ``FFE_REF``
+     - RW
+     - 0
+     - 3:0 FFE tap preset to 1.0 by the reset sweep
+   * - 0x06
+     - ``ERASE_HI``
+     - RW
+     - 0x00100000
+     - 21:0 upper window-sum threshold
+   * - 0x07
+     - ``ERASE_LO``
+     - RW
+     - 0x00080000
+     - 21:0 lower window-sum threshold
+   * - 0x08
+     - ``ERASE_MAX``
+     - RW
+     - 0
+     - 15:0 erasure length limit in symbols (0: no limit)
+   * - 0x09
+     - ``ERASE_WEIGHT``
+     - RW
+     - 0x4
+     - 3:0 branch-metric weight of an erased pair, in sixteenths
+   * - 0x0A
+     - ``STATUS``
+     - R
+     -
+     - 3:0 erased; 7:4 ``led_sync``; 8 BIST busy; 9 BIST done; 10 BIST fail; 11 reset sweep busy
+   * - 0x0B
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - 3:0 timed release per pair; 4 BIST done; 5 input overflow (any sample or symbol dropped)
+   * - 0x0C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x0D
+     - ``BIST_RESULT``
+     - R
+     - 0
+     - 8:0 fail per macro: ``coef0``..``coef3``, ``hist``, ``pmet``, ``pdec``, ``psub``, ``erase``
+   * - 0x0E
+     - ``COEF_ADDR``
+     - RW
+     - 0
+     - 4:0 word ``j`` (0 to 23); 9:8 pair; 14:12 lane
+   * - 0x0F
+     - ``COEF_DATA``
+     - RW
+     - 0
+     - 23:0 write data; reads the data of the last completed read
+   * - 0x10
+     - ``COEF_CMD``
+     - RW
+     - 0
+     - write 1 to bit 0 to read, 1 to bit 1 to write the word at ``COEF_ADDR``; bit 8 reads 1 while busy
+   * - 0x11 to 0x14
+     - ``COUNT0`` to ``COUNT3``
+     - R, clear on write
+     - 0
+     - per pair: 7:0 samples dropped; 15:8 symbols missing; 23:16 symbols dropped (each saturates at 255)
+   * - 0x15
+     - ``AFE_ERRORS``
+     - R, clear on write
+     - 0
+     - 7:0 framing errors (saturates)
+
+``CTRL.SOFT_RESET`` is 1 after the chip reset, so the engine stays in reset until software has set it up and clears
+the bit. Software starts a link by writing the thresholds, step sizes and ``FFE_REF``, then clearing ``SOFT_RESET``.

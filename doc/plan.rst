@@ -1,0 +1,744 @@
+Munia-RX specification
+======================
+
+Munia-RX receives four SHDSL pairs with TC-PAM32 line coding. Each pair's receive samples pass through a 16-tap
+feedforward equalizer (FFE), a 64-tap echo canceller (EC) and a 16-tap decision-feedback equalizer (DFE), all adapted
+by sign-error LMS. A slicer makes the tentative decision, an erasure detector watches the squared slicer error for
+impulse noise, and a 32-state trellis decoder delivers four decoded bits per symbol on one serial line per pair. The
+four pairs share one filter engine of ``LANES`` multiply-accumulate lanes (4 by default), one pair-symbol every 24
+cycles of the 140 MHz core clock. The design is implemented in IHP SG13G2 as a hardened core partition
+(``munia_core``) inside a 72-site pad ring (``munia_chip``).
+
+This document is the specification that the RTL, the reference model and the testbenches follow. The register map
+and the port-level protocols are in the interface specification (``doc/interface.rst``).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``munia_chip``
+     - 71 pad cells and one unconnected site, corners, I/O fillers, bond pads, core power ring, seal ring and fill,
+       one instance ``u_core`` with no parameter override
+   * - ``munia_core``
+     - every clock, reset, logic cell and all nine SRAMs; hardened once, placed once
+
+The static IR-drop budget of 3% per rail is split as 2% inside the core (from its TopMetal1 pins to the cells) and
+1% at the chip (from the pads to the core's pins), because the drops of the two levels add.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Use
+   * - ``clk``
+     - pad ``clk``
+     - 140 MHz (7.142 ns); 25 MHz in shift and capture
+     - engine, decoder, register file, BIST; the test clock of every flop
+   * - ``afe_clk``
+     - pad ``afe_clk``
+     - 50 MHz, both edges
+     - AFE capture and the write side of the AFE FIFO
+   * - ``fr_clk``
+     - pad ``fr_clk``
+     - 25 MHz
+     - framer capture and the write side of the framer FIFO
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 10 MHz, runs only during a frame
+     - SPI frame logic
+   * - ``dd_clk_div``
+     - clock buffer after the divide-by-4 register
+     - ``clk``/4
+     - source of the forwarded clock
+   * - ``dd_clk``
+     - core output ``dd_clk``
+     - 35 MHz
+     - forwarded clock of the decoded-data bus
+
+``afe_clk``, ``fr_clk`` and ``spi_sclk`` are asynchronous to ``clk`` and to each other. With ``test_mode`` high, a
+clock mux in front of each of these three domains selects ``clk``, so every flop shifts on one clock.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - Purpose
+   * - ``func``
+     - 0
+     - 0
+     - 140 MHz
+     - operation
+   * - ``bist``
+     - 0
+     - 0
+     - 140 MHz
+     - memory BIST engaged (the BIST enable register is 1)
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz
+     - scan shift
+   * - ``capture``
+     - 1
+     - 0
+     - 25 MHz
+     - stuck-at capture on the tester's scan clock
+
+Number formats
+--------------
+
+All arithmetic is two's complement. Shifts written ``>>>`` are arithmetic (they round toward minus infinity).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - receive sample ``s``
+     - 14-bit signed integer
+     - one PAM level step of 1 is 256 sample units, so level 31 is 7,936
+   * - symbol level
+     - 6-bit signed integer, odd values -31 to 31, or 0
+     - framer code ``c`` (0 to 31) maps to level ``2c - 31``; 0 marks a missing symbol or a cleared history
+   * - operand ``x``
+     - 14-bit signed
+     - a sample as received, or a symbol level times 256 (``level << 8``)
+   * - coefficient ``c``
+     - 24-bit signed, 22 fraction bits
+     - 1.0 is ``0x400000``; a coefficient word stores ``c`` in bits 23:0 and zero in bits 31:24
+   * - product
+     - 38-bit signed
+     - ``c * x``, exact
+   * - lane accumulator
+     - 40-bit signed, wrapping
+     - sum of a lane's 24 products modulo 2\ :sup:`40`
+   * - equalized sample ``y``
+     - 16-bit signed, sample units
+     - ``sat16((A0 + A1 + ... + A(LANES-1)) >>> 22)``, the lane sums sign-extended and added exactly
+   * - decision ``d``
+     - 6-bit signed level
+     - see the slicer
+   * - slicer error ``e``
+     - 17-bit signed, sample units
+     - ``y - 256 * d``, exact
+   * - squared error ``q``
+     - 16-bit unsigned
+     - ``min(e * e, 65535)``
+   * - window sum ``S``
+     - 22-bit unsigned
+     - sum of the pair's last 64 squared errors
+   * - branch metric
+     - 10-bit unsigned
+     - see the decoder
+   * - path metric
+     - 16-bit unsigned, modulo 2\ :sup:`16`
+     - compared by the sign of the 16-bit difference
+
+``sat16`` clamps to -32,768 and 32,767.
+
+Filter engine
+-------------
+
+Frame and slots
+~~~~~~~~~~~~~~~
+
+The engine runs a 96-cycle frame of four 24-cycle slots. Slot ``p`` belongs to pair ``p`` (slot 0 first). At cycle 0
+of its slot, a pair runs a pass if its AFE sample buffer holds a sample; otherwise the slot is idle and the engine
+reads and writes nothing for that pair in it. Starting a pass pops one sample and takes the pair's transmitted
+symbol (see the framer receiver). The frame counter runs free from the end of the engine's reset sweep, so the slots
+are fixed in time and one pass of each pair fits every 96 cycles.
+
+A pass is 24 cycles, numbered ``j = 0`` to ``23``. In cycle ``j`` every lane ``L`` reads word ``p*24 + j`` of its own
+coefficient memory and the history memory reads word ``p*24 + j``. Each lane performs one multiply-accumulate per
+cycle, so a pass computes ``24 * LANES`` taps.
+
+History word
+~~~~~~~~~~~~
+
+A history word holds one 14-bit column and ``LANES - 1`` six-bit columns: column 0 in bits 13:0, column ``k`` (k >= 1)
+in bits ``14 + 6k - 1`` to ``14 + 6(k - 1)``. With four lanes that is 14 + 3 x 6 = 32 bits. Lane ``L`` takes column
+``L`` as its operand (a six-bit column is scaled by 256).
+
+.. list-table:: Taps by column and cycle, ``LANES`` = 4
+   :header-rows: 1
+
+   * - Column
+     - Cycles 0 to 7
+     - Cycles 8 to 15
+     - Cycles 16 to 23
+   * - 0 (14 bits)
+     - FFE taps 0 to 7
+     - FFE taps 8 to 15
+     - EC taps 0 to 7
+   * - 1 (6 bits)
+     - EC taps 8 to 15
+     - EC taps 16 to 23
+     - EC taps 24 to 31
+   * - 2 (6 bits)
+     - EC taps 32 to 39
+     - EC taps 40 to 47
+     - EC taps 48 to 55
+   * - 3 (6 bits)
+     - EC taps 56 to 63
+     - DFE taps 1 to 8
+     - DFE taps 9 to 16
+
+In general the FFE has 16 taps, the DFE 16 and the EC ``24 * LANES - 32``: EC taps 0 to 7 in column 0, 24 taps in each
+of columns 1 to ``LANES - 2``, and 8 taps in cycles 0 to 7 of the last column, whose cycles 8 to 23 hold the DFE.
+
+For pass ``m`` of a pair, the operand of FFE tap ``k`` is the sample ``s[m-k]``, of EC tap ``k`` the transmitted
+level ``t[m-k]`` times 256, and of DFE tap ``k`` the decision ``d[m-k]`` times 256. The newest entry of each line is
+not read from memory:
+
+- FFE tap 0 (lane 0, cycle 0) is the sample popped at the start of the pass.
+- EC tap 0 (lane 0, cycle 16) is the pass's transmitted level.
+- DFE tap 1 (lane ``LANES - 1``, cycle 8) is the pair's last decision, from a register.
+
+History rewrite
+~~~~~~~~~~~~~~~
+
+During a pass the engine rewrites every history word it reads, shifted by one tap, so that the next pass finds each
+operand one place further down its line. Port A reads word ``j`` in cycle ``j``; port B writes word ``j`` in cycle
+``j + 1`` for ``j = 1`` to ``23``, and word 0 in cycle 25 (cycle 1 of the next slot). The written word ``j`` holds,
+in each column, the operand that the same column used in cycle ``j - 1`` of this pass (after the newest entries were
+substituted). Word 0 holds, in column ``k`` (k >= 1), the operand of column ``k - 1`` in cycle 23, as a six-bit level
+(bits 13:8 of column 0). The newest-entry places (word 0 column 0, word 16 column 0, word 8 of the last column) are
+written with zero and never read. No address is read and written in the same cycle, since port A is then at word
+``j + 1`` or at the next pair.
+
+Latency
+~~~~~~~
+
+Cycle numbers count from the clock edge at which the memories sample the pass's first address (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - coefficient and history memories sample word ``p*24``
+   * - 1
+     - read data in the capture registers, with no cell between the macro's ``DOUT`` and the register
+   * - 2, 3
+     - multiplier stages (operand select in cycle 1)
+   * - 4 to 27
+     - accumulation of taps 0 to 23
+   * - 28, 29
+     - lane sums added into ``y``
+   * - 30
+     - decision ``d`` and error ``e`` registered
+
+The result of a pass starting at edge ``t`` is held in the result registers from edge ``t + 30`` on. The budget is
+33 cycles; cycles 31 to 33 are left for transport stages that the floorplan may need. The result is ready 66 cycles
+before the pair's next pass.
+
+LMS update
+~~~~~~~~~~
+
+Sign-error LMS runs one pass late. During pass ``m`` of pair ``p``, lane ``L`` reads ``c_k``, uses it as read, and
+writes back through port B, three cycles after the read (cycle ``j + 3``, so cycles 3 to 26):
+
+    c_k' = sat24(c_k + D),  D = -sgn(e[m-1]) * (x_k[m-1] >>> mu)
+
+where ``e[m-1]`` is the pair's error from pass ``m - 1``, ``x_k[m-1]`` is the operand that tap ``k`` had in pass
+``m - 1`` (14-bit, sign-extended to 24 bits before the shift), ``sgn`` is +1, 0 or -1, and ``mu`` is the step shift of
+the tap's filter (``MU_FFE``, ``MU_EC``, ``MU_DFE``, 0 to 15). ``sat24`` clamps to -2\ :sup:`23` and
+2\ :sup:`23` - 1.
+
+The old operand ``x_k[m-1]`` is the operand of tap ``k + 1`` in pass ``m``. Within a column that is the next cycle's
+operand. Three places differ:
+
+- the last tap of a line that goes on in the next column (EC taps 7, 31 and 55 with four lanes, the cycle-23 tap of
+  lanes 0 to ``LANES - 2``): lane ``L`` latches column ``L + 1`` of the pass's first history word in cycle 0 and uses
+  it in cycle 23;
+- the last tap of each line (FFE tap 15, lane 0 cycle 15; EC's last tap, lane ``LANES - 1`` cycle 7; DFE tap 16, lane
+  ``LANES - 1`` cycle 23): the lane keeps, for each pair, the operand that tap had in the previous pass;
+- FFE tap 0 and the other newest entries need nothing special: their old operand is the next tap's current one.
+
+No coefficient is written in pass ``m`` when the pair is marked erased (after the window update of ``e[m-1]``), when
+its adaptation is disabled (``ADAPT.PAIR_EN``), or when the tap's filter is disabled (``ADAPT.FFE_EN``, ``EC_EN``,
+``DFE_EN``). The first pass after the engine's reset has no previous error, and writes nothing.
+
+The kept operands and the cycle-0 latches are reset to zero with the engine.
+
+Slicer
+~~~~~~
+
+The slicer mode is set per pair (``SLICER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Decision ``d``
+     - Use
+   * - 0, PAM-32
+     - ``clamp(2 * (y >>> 9) + 1, -31, 31)``, the nearest odd level
+     - operation
+   * - 1, zero
+     - 0
+     - echo training with a silent far end: ``e = y``
+   * - 2, two-level
+     - 16 if ``y >= 0``, else -16
+     - start-up training with a two-level far-end signal at levels +16 and -16
+   * - 3
+     - as mode 0
+     - reserved
+
+The error is ``e = y - 256 * d``.
+
+Coefficient start state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of every engine reset (power-up, soft reset, BIST), a sweep of 96 cycles writes through port B every
+history word with zero and every coefficient word with zero, except the FFE reference tap of each pair (lane 0, word
+``p*24 + FFE_REF``), which is written with 1.0. The frame counter starts after the sweep. So the receiver starts from
+an open FFE and cancels nothing until it adapts; software can load coefficients over SPI and train with the slicer
+modes above. The sweep and a BIST march are the only writes that reach all coefficients at once.
+
+Software coefficient access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient access names a lane, a pair and a word index ``j`` (0 to 23). It is served in cycle ``j`` of the pair's
+next slot. A read takes the word from the capture register: when a pass runs, the value that the pass reads; when the
+slot is idle, port A reads it in that cycle. A write goes through port B in cycle ``j + 3``: when a pass runs, it
+replaces that word's LMS write-back; when the slot is idle, it is written alone. Either way the access is done within
+one frame (96 cycles) of the request, and a write takes effect from the pair's next pass on. Access during the reset
+sweep waits for the sweep to end.
+
+Erasure detector
+----------------
+
+For each pass result of pair ``p``, the detector computes ``q = min(e * e, 65535)`` and updates the pair's window,
+whose last 64 values are kept at addresses ``p*64 + w`` of the erasure memory (``w`` a six-bit pointer per pair):
+
+1. read the old entry at the pointer, write ``q`` there, advance the pointer;
+2. ``S' = S + q - (F == 64 ? old : 0)``, and ``F' = min(F + 1, 64)``.
+
+The fill count ``F`` makes the sum subtract an entry only once 64 entries have been written since the last clear,
+because the memory is not cleared. ``S``, ``F``, the pointer and the flags below are cleared by every engine reset
+and at the end of a BIST run.
+
+The erased flag has hysteresis and a length limit (registers ``ERASE_HI``, ``ERASE_LO``, ``ERASE_MAX``):
+
+- a clear pair is marked erased when ``S' > ERASE_HI``, unless it is held off;
+- an erased pair is cleared when ``S' < ERASE_LO``, and its erased-symbol count restarts;
+- an erased pair whose erased-symbol count reaches ``ERASE_MAX`` (1 to 65,535; 0 turns the limit off) is released:
+  the flag clears, the pair's release bit in ``IRQ_STATUS`` is set, and the pair is held off;
+- a held-off pair is not marked erased again until ``S'`` has fallen below ``ERASE_LO``, which ends the hold-off.
+
+The hold-off keeps adaptation running after a timed release, so that a pair whose error comes from the filters
+themselves can converge rather than being frozen again at the next symbol.
+
+An erased pair's LMS is frozen and its branch metrics are scaled by the erasure weight.
+
+Trellis decoder
+---------------
+
+Code
+~~~~
+
+The code is a rate-1/2, 32-state convolutional code on the subset label of one-dimensional PAM-32, with Ungerboeck's
+parity-check polynomials ``h0 = 45`` and ``h1 = 10`` (octal). We implement it as the equivalent feedforward encoder,
+with input bit ``u`` and state ``s = {u[n-5], u[n-4], u[n-3], u[n-2], u[n-1]}`` (``s[0]`` is ``u[n-1]``):
+
+    z1 = u ^ s[1] ^ s[4],  z0 = s[2],  next state = {s[3:0], u}
+
+so that ``z0 * h0 + z1 * h1 = 0`` for every code sequence. The subset is ``D = 2 * z1 + z0``. A symbol carries four
+bits, ``u`` and three uncoded bits ``v[2:0]``, and its level index is ``i = 4 * v + D`` (0 to 31), level
+``2i - 31``. The points of subset ``D`` are eight levels apart.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For each subset ``D`` and result ``y``:
+
+- nearest point ``v_D = clamp((y + 256 * (31 - 2D) + 1024) >>> 11, 0, 7)``, at level ``P = 8 v_D + 2D - 31``;
+- distance ``g = min(|y - 256 P| >> 4, 127)``;
+- metric ``b_D = (g * g) >> 4`` (at most 1,008), and when the pair is erased ``b_D = (b_D * ERASE_WEIGHT) >> 4``.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+States ``j`` and ``j + 16`` (``j`` = 0 to 15) lead to states ``2j`` and ``2j + 1``. For each target ``t`` (input
+``u = t[0]``) the two candidates are ``M_b = PM[s_b] + b_D(s_b, u)`` modulo 2\ :sup:`16`, with ``s_0 = t >> 1`` and
+``s_1 = (t >> 1) + 16``. The new metric is ``M_1`` when the 16-bit difference ``M_1 - M_0`` is negative, else
+``M_0``; the decision bit of ``t`` is 1 when ``M_1`` is taken. The 32 decision bits of a symbol form its survivor
+word (bit ``t`` for state ``t``).
+
+The metric spread of this code stays below 6 x 1,008, well inside the 2\ :sup:`15` that the modulo compare allows, so
+metrics are never normalized. The first symbol after an engine reset takes every old metric as 0. The best state of
+a symbol is the one with the smallest metric by the modulo compare, the lowest state number on a tie.
+
+Metric storage: the path-metric memory holds, per pair, two banks of 16 words (``p*32 + bank*16 + w``), word ``w``
+holding ``PM[w]`` in bits 15:0 and ``PM[w + 16]`` in bits 31:16. Each symbol reads one bank and writes the other, one
+word a cycle. Butterflies ``j`` and ``j + 8`` together produce words ``2j`` and ``2j + 1``.
+
+Survivor and subset storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol ``n`` of pair ``p`` (counted from 0 after the engine's reset) is stored at word ``p*64 + ((n mod 128) >> 1)``
+of both 256x64 memories, in bits 31:0 when ``n`` is even and 63:32 when odd, by a masked write. The survivor memory
+takes the 32 decision bits; the subset memory takes ``v_0`` in bits 2:0, ``v_1`` in 5:3, ``v_2`` in 8:6 and ``v_3``
+in 11:9 of the half-word, the rest zero.
+
+Traceback
+~~~~~~~~~
+
+After symbol ``n`` of a pair, when ``n + 1`` is a multiple of 16 and at least 64, the decoder traces back from the
+best state of symbol ``n`` over symbols ``n`` down to ``n - 63``. At symbol ``k`` in state ``st``: the decision bit is
+``b = dec_k[st]``, the input is ``u = st[0]``, the previous state is ``{b, st[4:1]}``, the branch's subset ``D``
+follows from that state and ``u``, and the decoded nibble is ``{u, v_D}`` with ``v_D`` from symbol ``k``'s subset word.
+The nibbles of symbols ``n - 63`` to ``n - 48`` (the oldest 16) are released in order to the pair's output FIFO; the
+newest 48 are the traceback depth. Nothing is released before 64 symbols have been written since the pair's last
+reset, so survivor words from before the reset never reach ``dd_data``. A traceback ends within 16 symbols of its
+start, before its words are overwritten.
+
+Decoded-data output
+~~~~~~~~~~~~~~~~~~~
+
+``dd_clk`` is ``clk`` divided by 4 and forwarded. Each ``dd_data[p]`` idles low and sends a symbol as a start bit (1)
+followed by its four bits, most significant first (``u``, ``v[2]``, ``v[1]``, ``v[0]``), one bit per ``dd_clk`` cycle,
+back to back while the pair's output FIFO (32 nibbles) holds data. Data on ``dd_data`` changes one ``clk`` cycle after
+the rising edge of ``dd_clk`` at the divider, so a receiver samples on the next rising edge with most of a period of
+setup and one ``clk`` cycle of hold.
+
+Link indication
+~~~~~~~~~~~~~~~
+
+``led_sync[p]`` is high while pair ``p`` has released at least one decoded symbol since the engine's reset and is not
+marked erased.
+
+Input receivers
+---------------
+
+AFE bus
+~~~~~~~
+
+An AFE word is 16 bits, ``{pair[1:0], sample[13:0]}``, sent as four nibbles on ``afe_data[3:0]``, most significant
+nibble first, on a rising, a falling, a rising and a falling edge of ``afe_clk``. ``afe_frame`` is high with the first
+nibble and low with the other three. A new ``afe_frame`` before the fourth nibble drops the partial word and counts a
+framing error. Words cross to ``clk`` through an asynchronous FIFO of 8 words with Gray-coded pointers; the read side
+moves each word at once into its pair's sample buffer (2 samples). A word for a pair whose buffer is full is dropped
+and counted (``SAMPLE_DROPS``).
+
+Framer bus
+~~~~~~~~~~
+
+A framer symbol is one rising edge of ``fr_clk`` with ``fr_valid`` high, carrying ``fr_pair[1:0]`` and the code
+``fr_sym[4:0]``. Symbols cross through an asynchronous FIFO of 8 entries; the read side keeps, per pair, the newest
+symbol that arrived since the pair's last pass. A pass takes that symbol and empties the place; with no symbol it
+takes level 0 and counts a missing symbol. A symbol that replaces one not yet used counts as dropped. So the
+sample-to-symbol offset is fixed: each pass uses the newest symbol that arrived since the pair's previous pass. A
+symbol that arrives just after its pass has taken a zero is used by the next pass only if no newer one arrives, and a
+backlog built while samples pause is discarded down to the newest symbol.
+
+Register port
+-------------
+
+SPI slave on ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, with full-cycle timing: ``spi_mosi`` is sampled
+and ``spi_miso`` launched on rising edges, and the master samples ``spi_miso`` on the next rising edge. A frame is 48
+bits: an 8-bit command (bit 7 is 1 for a read, bits 6:0 the register address), 8 turnaround bits, and 32 data bits,
+most significant bit first. ``irq`` is high while any enabled bit of ``IRQ_STATUS`` is set. The register map is in the
+interface specification.
+
+Memory BIST
+-----------
+
+One March C- sequencer drives all nine macros at once through a collar at each macro:
+``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``, with all-zero and all-one words. Every operation
+takes one cycle, so the march takes 10 x 256 = 2,560 cycles, plus the guard and compare cycles, within 3,000. The
+single-port macros read and write through their BIST ports. The two-port macros keep their functional roles: every
+read is on port A into the capture register, and every write on port B. Port A's write circuits and port B's read
+circuits are not used in operation and are not tested.
+
+The collar drives the macro's BIST pins from the sequencer's address, operation and background bit, and compares the
+capture register's output with the expected word two cycles after each read; a mismatch sets the macro's sticky fail
+bit. No BIST logic sits between ``DOUT`` and the capture register.
+
+Sequence of a run, started by writing ``CTRL.BIST_START``:
+
+1. the engine is put into reset (soft reset), which also flushes the input FIFOs;
+2. one guard cycle with ``MEN`` and ``BIST_MEN`` low, then ``BIST_EN`` rises, then one more guard cycle;
+3. the march;
+4. one guard cycle, ``BIST_EN`` falls, one more guard cycle;
+5. ``BIST_DONE`` and ``BIST_RESULT`` are set, ``bist_done`` and ``bist_fail`` follow them, the engine's reset is
+   released, and the reset sweep clears the histories, presets the coefficients and clears the erasure windows.
+
+A start request while a run is going on is ignored. The link drops on every pair during BIST. ``bist_done`` stays high
+until the next start or reset; ``bist_fail`` is high when any macro failed.
+
+Scan
+----
+
+Every flop is on one of four scan chains from ``scan_in[i]`` to ``scan_out[i]``, within 10 flops of each other in
+length, except the SRAM capture registers, which take ``DOUT`` with no cell in front. No scan path runs through an
+SRAM; the macros are held disabled (``MEN`` and ``BIST_MEN`` low) while ``test_mode`` is high. No chain ends on a
+synchronizer's first stage. Clock gates are the test-enabled kind (``sg13g2_slgcp_1``, ``GATE`` from the enable and
+``SCE`` from ``scan_en``). In test mode the reset synchronizers are bypassed, so ``rst_n`` reaches every flop's reset
+directly. The scan ports stand in the RTL (``scan_out`` driven low there) and the chains are stitched in the layout.
+Flops clocked on the falling edge of ``afe_clk`` come first in their chain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Clears
+     - Minimum length
+   * - chip reset
+     - ``rst_n`` low (asynchronous in every domain)
+     - everything, registers included
+     - 200 ns
+   * - engine reset
+     - ``CTRL.SOFT_RESET``, a BIST run, the chip reset
+     - scheduler, lanes, slicer, erasure detector, decoder, output FIFOs, serializer, both sides of the input FIFOs;
+       not the register file or the SPI logic
+     - one register write; the reset sweep follows it
+   * - SPI frame reset
+     - ``spi_cs_n`` high, or ``rst_n`` low
+     - the SPI frame logic only
+     - 100 ns (one ``spi_sclk`` period)
+
+``rst_n`` is released through a two-flop synchronizer in each of the ``clk``, ``afe_clk`` and ``fr_clk`` domains. The
+200 ns minimum covers four ``fr_clk`` periods, so that each synchronizer and every Gray-pointer synchronizer has seen
+two edges of its clock before the release; a clock that is stopped keeps its domain in reset until it runs, which
+harms no other domain.
+
+The engine reset reaches the write sides of the AFE and framer FIFOs asynchronously, through each write domain's own
+reset synchronizer, and waits for no acknowledgement. While a write clock is stopped, its side stays in reset and its
+FIFO reads as empty, so the engine, the other FIFO and BIST go on. A write domain leaves reset on the second edge of
+its clock after the engine reset ends.
+
+What each reset alone does at the ports:
+
+- chip reset: every output goes to its reset value (``dd_data`` low, ``dd_clk`` stopped low, ``spi_miso`` low,
+  ``irq`` low, ``led_sync`` low, ``bist_done`` and ``bist_fail`` low); no port accepts a transfer until its domain
+  leaves reset.
+- engine reset: ``dd_data`` goes low at once, cutting a symbol in progress; ``led_sync`` goes low; AFE words and
+  framer symbols are discarded until the write side leaves reset; registers keep their values and SPI access goes on.
+  No decoded symbol reaches ``dd_data`` until 64 symbols of the pair have been decoded after the sweep.
+- SPI frame reset: the frame in progress is dropped (a write that had not received its 48th bit does nothing);
+  ``spi_miso`` goes low.
+
+Implementation names
+--------------------
+
+Constraints and scan scripts rely on these instance names inside ``munia_core``. Every SRAM, clock gate, clock mux,
+clock buffer and synchronizer stands behind its wrapper; a wrapper's kit cell is its instance ``u_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Purpose
+   * - ``u_afe_clk_mux``, ``u_fr_clk_mux``, ``u_spi_clk_mux``
+     - ``clock_mux``
+     - test-mode clock selects (``sg13g2_mux2_2``; select is ``test_mode``)
+   * - ``u_rst_clk``, ``u_rst_afe``, ``u_rst_fr``
+     - ``reset_sync``
+     - reset synchronizers (two ``sync_cell`` stages; bypass mux for test mode)
+   * - ``u_engine/u_coef0`` to ``u_engine/u_coef3``
+     - ``sram_2p_256x32``
+     - coefficient memory of lane 0 to 3; the macro is the wrapper's instance ``u_mem``
+   * - ``u_engine/u_hist``
+     - ``sram_2p_256x32``
+     - history memory
+   * - ``u_decoder/u_pmet``
+     - ``sram_2p_256x32``
+     - path metrics
+   * - ``u_decoder/u_pdec``, ``u_decoder/u_psub``
+     - ``sram_1p_256x64``
+     - survivor decisions, subset points
+   * - ``u_erasure/u_erase``
+     - ``sram_1p_256x16``
+     - erasure window
+   * - ``u_dd/div_q``
+     - register
+     - divide-by-4 counter
+   * - ``u_dd/u_div_buf``
+     - ``clock_buffer``
+     - source of ``dd_clk_div`` (its ``u_cell`` output); drives the ``dd_clk`` port
+   * - ``u_bist/bist_en_q``
+     - register
+     - the BIST enable register (``BIST_EN`` of every macro)
+
+The macros keep the plan's names ``u_coef0`` to ``u_coef3``, ``u_hist``, ``u_pmet``, ``u_erase``, ``u_pdec``,
+``u_psub`` as the last part of their wrapper's path, so that layout scripts find them by master and by that name.
+
+Units
+-----
+
+The core is built from these units. Module ports between units are listed so that each unit can be written and
+tested on its own; ``rst_n`` is the synchronized chip reset of the unit's domain (asynchronous assertion) and
+``eng_clear`` the engine reset, a synchronous, active-high level from a ``clk`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_engine``
+     - ``filter_engine``
+     - scheduler, history control and ``u_hist``, ``LANES`` lanes with ``u_coef0..``, lane-sum adders, slicer, reset
+       sweep, software coefficient access
+   * - ``u_erasure``
+     - ``erasure_detector``
+     - squared error, window memory ``u_erase``, sums, hysteresis, length limit and hold-off
+   * - ``u_decoder``
+     - ``trellis_decoder``
+     - branch metrics, add-compare-select with ``u_pmet``, survivor and subset memories, traceback, output FIFOs
+   * - ``u_dd``
+     - ``dd_serializer``
+     - divide-by-4, ``dd_clk`` forwarding, four serial lines
+   * - ``u_afe``
+     - ``afe_receiver``
+     - both-edge capture, word assembly, asynchronous FIFO, sample buffers
+   * - ``u_fr``
+     - ``framer_receiver``
+     - capture, asynchronous FIFO, newest-symbol places
+   * - ``u_spi``, ``u_regs``
+     - ``spi_slave``, ``register_file``
+     - SPI frames and their crossing, registers, status counters, interrupt
+   * - ``u_bist``
+     - ``bist_sequencer``
+     - March C- sequencer; the collars sit in the SRAM wrappers
+
+Wrappers
+~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module sram_2p_256x32 (input clk, test_mode,
+                          input rd_en, input [7:0] rd_addr, output [31:0] rd_data,   // port A, capture register
+                          input wr_en, input [7:0] wr_addr, input [31:0] wr_data, input [31:0] wr_mask,  // port B
+                          input [15:0] bist_bus, output bist_fail);
+   module sram_1p_256x64 (input clk, test_mode, input en, we, input [7:0] addr,
+                          input [63:0] wr_data, wr_mask, output [63:0] rd_data, input [15:0] bist_bus, output bist_fail);
+   module sram_1p_256x16 (... as sram_1p_256x64 with 16-bit data);
+   module clock_mux (input clk0, clk1, sel, output clk_out);         // sel = 1 selects clk1
+   module clock_buffer (input clk_in, output clk_out);
+   module clock_gate (input clk, enable, test_enable, output gclk);
+   module sync_cell (input clk, rst_n, d, output q);                  // two-flop synchronizer
+   module reset_sync (input clk, arst_n, test_mode, output rst_n);   // test_mode passes arst_n through
+
+A read on port A (or a 1P read) presented before clock edge ``k`` is sampled by the macro at edge ``k``; the capture
+register holds the word from edge ``k + 1`` until the next read's data arrives. A write presented before edge ``k`` is
+done at edge ``k``. ``wr_mask`` bit 1 writes that data bit. While ``test_mode`` is high the wrapper holds ``MEN`` and
+``BIST_MEN`` low. Every wrapper ties ``A_DLY`` and ``B_DLY`` (or ``DLY``) high.
+
+The BIST bus, driven from registers of the sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - ``en``
+     - ``BIST_EN`` of every port
+   * - 1
+     - ``block``
+     - holds the functional ``MEN`` low (from one cycle before ``en`` rises to one cycle after it falls)
+   * - 2
+     - ``men``
+     - ``BIST_MEN`` strobe
+   * - 3
+     - ``wen``
+     - write the background word (two-port: on port B)
+   * - 4
+     - ``ren``
+     - read (two-port: on port A); the collar compares two edges later
+   * - 5
+     - ``wdata``
+     - background bit, written to every data bit with a full mask
+   * - 6
+     - ``exp``
+     - expected bit of this read
+   * - 7
+     - ``clear``
+     - clears the collar's sticky fail bit
+   * - 15:8
+     - ``addr``
+     - word address
+
+Unit ports
+~~~~~~~~~~
+
+Pair ``p``'s field of a packed vector is the ``p``-th slice from bit 0 (``smp_data[14p+13:14p]``).
+
+.. code-block:: systemverilog
+
+   module filter_engine #(parameter int LANES = 4) (
+     input clk, rst_n, eng_clear, test_mode,
+     input [3:0] adapt_pair_en, input [2:0] adapt_filt_en,            // {DFE, EC, FFE}
+     input [3:0] mu_ffe, mu_ec, mu_dfe, input [7:0] slicer_mode, input [3:0] ffe_ref,
+     input [3:0] erased,
+     input [3:0] smp_valid, input [55:0] smp_data, output [3:0] smp_pop,   // pop in cycle 0 of a pass
+     input [3:0] sym_valid, input [23:0] sym_level, output [3:0] sym_take, // take in cycle 0 of a pass
+     output res_valid, output [1:0] res_pair, output [15:0] res_y, output [5:0] res_dec, output [16:0] res_err,
+     input coef_req, coef_we, input [2:0] coef_lane, input [1:0] coef_pair, input [4:0] coef_word,
+     input [23:0] coef_wdata, output coef_done, output [23:0] coef_rdata,
+     output sweep_busy,
+     input [15:0] bist_bus, output [4:0] bist_fail);                  // {hist, coef3..coef0}
+
+   module erasure_detector (
+     input clk, rst_n, eng_clear, test_mode,
+     input res_valid, input [1:0] res_pair, input [15:0] res_y, input [16:0] res_err,
+     input [21:0] erase_hi, erase_lo, input [15:0] erase_max,
+     output [3:0] erased, output [3:0] release_pulse,
+     output out_valid, output [1:0] out_pair, output [15:0] out_y, output out_erased,  // to the decoder
+     input [15:0] bist_bus, output bist_fail);
+
+   module trellis_decoder (
+     input clk, rst_n, eng_clear, test_mode,
+     input in_valid, input [1:0] in_pair, input [15:0] in_y, input in_erased, input [3:0] erase_weight,
+     output [3:0] ofifo_empty, output [15:0] ofifo_data, input [3:0] ofifo_pop,
+     output [3:0] released, output [3:0] ofifo_overflow,
+     input [15:0] bist_bus, output [2:0] bist_fail);                  // {psub, pdec, pmet}
+
+   module dd_serializer (input clk, rst_n, eng_clear,
+     input [3:0] ofifo_empty, input [15:0] ofifo_data, output [3:0] ofifo_pop,
+     output dd_clk, output [3:0] dd_data);
+
+   module afe_receiver (input afe_clk, afe_rst_n, afe_frame, input [3:0] afe_data,
+     input clk, rst_n, eng_clear,
+     output [3:0] smp_valid, output [55:0] smp_data, input [3:0] smp_pop,
+     output framing_error, output [3:0] sample_drop);                  // pulses in the clk domain
+
+   module framer_receiver (input fr_clk, fr_rst_n, fr_valid, input [1:0] fr_pair, input [4:0] fr_sym,
+     input clk, rst_n, eng_clear,
+     output [3:0] sym_valid, output [23:0] sym_level, input [3:0] sym_take,
+     output [3:0] sym_missing, output [3:0] sym_dropped);              // pulses in the clk domain
+
+   module bist_sequencer (input clk, rst_n, start, input [8:0] fail_flags,
+     output [15:0] bist_bus, output busy, output done, output fail, output [8:0] result,
+     output hold_engine);
+
+``fail_flags`` order: ``coef0``, ``coef1``, ``coef2``, ``coef3``, ``hist``, ``pmet``, ``pdec``, ``psub``, ``erase``
+(bit 0 first); ``BIST_RESULT`` uses the same order. The engine reset is
+``eng_clear = CTRL.SOFT_RESET | hold_engine`` registered in the ``clk`` domain, and the write-side resets of the input
+FIFOs are ``u_rst_afe`` and ``u_rst_fr`` fed with ``rst_n & ~eng_clear``.

@@ -1,0 +1,1 @@
+# pnr targets
