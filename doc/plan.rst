@@ -276,7 +276,7 @@ No coefficient is written in pass ``m`` when the pair is marked erased (after th
 its adaptation is disabled (``ADAPT.PAIR_EN``), or when the tap's filter is disabled (``ADAPT.FFE_EN``, ``EC_EN``,
 ``DFE_EN``). The first pass after the engine's reset has no previous error, and writes nothing.
 
-The kept operands and the cycle-0 latches are reset to zero with the engine.
+The kept operands, the cycle-0 latches and each pair's last-decision register are reset to zero with the engine.
 
 Slicer
 ~~~~~~
@@ -344,10 +344,17 @@ The erased flag has hysteresis and a length limit (registers ``ERASE_HI``, ``ERA
   the flag clears, the pair's release bit in ``IRQ_STATUS`` is set, and the pair is held off;
 - a held-off pair is not marked erased again until ``S'`` has fallen below ``ERASE_LO``, which ends the hold-off.
 
+The erased-symbol count is the number of symbols that have left the pair erased since the flag was last set, so the
+update that sets the flag counts 1. At each later update that does not clear the pair, a count equal to
+``ERASE_MAX`` releases it and any other count grows by one. A pair therefore carries the flag for at most
+``ERASE_MAX`` consecutive symbols.
+
 The hold-off keeps adaptation running after a timed release, so that a pair whose error comes from the filters
 themselves can converge rather than being frozen again at the next symbol.
 
-An erased pair's LMS is frozen and its branch metrics are scaled by the erasure weight.
+The flag as it stands after a symbol's update goes with that symbol to the decoder (``out_erased``), which scales
+that symbol's branch metrics by the erasure weight. The engine's next pass of the pair sees the same flag and freezes
+its LMS while it is set.
 
 Trellis decoder
 ---------------
