@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS ?= 4
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
+
+# PLACE AND ROUTE
+PNR := laypnr
+
+# SIMULATION
+SIM     := poppy
+SIM_RUN  = $(SIM) sim
+
+# EQUIVALENCE
+EQUIV         := eqcheck
+EQUIV_SCRIPT  := tools/equiv/equiv.sh
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 3600
+EQUIV_RUN      = EQUIV=$(EQUIV) SYNTH=$(SYNTH) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) bash $(EQUIV_SCRIPT)
