@@ -323,6 +323,10 @@ replaces that word's LMS write-back; when the slot is idle, it is written alone.
 one frame (96 cycles) of the request, and a write takes effect from the pair's next pass on. Access during the reset
 sweep waits for the sweep to end.
 
+At the engine's ports a request (``coef_req`` with ``coef_we``, lane, pair, word and data) is held until
+``coef_done``, a one-cycle strobe with ``coef_rdata`` valid, and is lowered before the next edge. An access to a lane
+or word that does not exist completes at once, reads 0 and writes nothing.
+
 Erasure detector
 ----------------
 
