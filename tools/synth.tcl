@@ -1,4 +1,4 @@
-# Run as: gatesyn tools/synth.tcl top=T files=LIST sdc=FILE out=DIR [threads=N] [lanes=N] [mode=func]
+# Run as: gatesyn tools/synth.tcl top=T files=LIST sdc=FILE out=DIR [threads=N] [lanes=N] [mode=func] [units=1]
 foreach word $argv {
     set at [string first = $word]
     set arg([string range $word 0 [expr {$at - 1}]]) [string range $word [expr {$at + 1}] end]
@@ -50,8 +50,9 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # HIERARCHY
-# Units are kept only to count their cells; logic is still optimised across them and the netlist is written flat.
-set_keep_hierarchy -all -across
+# The netlist is flat, so that the SDC names the same cells here and in the layout. With units=1 every module is
+# kept, for the cell count by unit, while logic is still optimised across the borders.
+if {[info exists arg(units)] && $arg(units)} { set_keep_hierarchy -all -across }
 
 # SOURCES
 set sources {}
@@ -83,7 +84,8 @@ report_self_check -steps > $arg(out)/self_check.rpt
 write_netlist -flat -paths $arg(out)/$arg(top).v
 
 # CELLS BY UNIT
-# Every instance name starts with its unit's path, so the netlist itself gives the count of each unit and sub-unit.
+# Registers and wrapper cells carry their unit's path in any run. Under units=1 every other cell does too, so only
+# that run's table counts logic by unit; the total holds in both.
 set channel [open $arg(out)/$arg(top).v]
 set netlist [read $channel]
 close $channel
