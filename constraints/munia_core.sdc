@@ -103,7 +103,8 @@ if {$mode eq "flow"} {
 set_output_delay -clock dd_clk -max 12.25 [get_ports {dd_data[*]}]
 set_output_delay -clock dd_clk -min 0.0 [get_ports {dd_data[*]}]
 # The serializer launches dd_data on clk only in the cycle after the rising edge of dd_clk_div, so each bit has three
-# core cycles to the next rising edge (setup) and one core cycle after it (hold). The testbench asserts that launch.
+# core cycles to the next rising edge (setup) and one core cycle after it (hold). The serializer asserts that
+# launch (dd_data_after_dd_clk_rise).
 set_multicycle_path -setup -start 3 -from [get_clocks clk] -to [get_ports {dd_data[*]}]
 # Hold is checked against the launch one core cycle after the capturing edge, as that assertion guarantees.
 set_multicycle_path -hold -start 3 -from [get_clocks clk] -to [get_ports {dd_data[*]}]
