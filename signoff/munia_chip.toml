@@ -7,6 +7,19 @@ synth = "build/chip/synth/munia_chip.v"
 def = "build/chip/final.def"
 gds = "build/chip/final.gds"
 
+# PAD LIBRARIES
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # MODES
 # The core is a hardened block here, so bist has the pins and constraints of func.
 [[mode]]
@@ -28,6 +41,14 @@ vars = { TIMING_MODE = "shift" }
 name = "capture"
 sdc = ["constraints/munia_chip.sdc"]
 vars = { TIMING_MODE = "capture" }
+
+# TESTER
+# In shift and capture the tester drives and strobes every pin on clk, with a quarter of the 40 ns period each way.
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # CORE PARTITION
 [[macro]]
