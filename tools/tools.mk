@@ -8,8 +8,11 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
 PNR := laypnr
 
 # SIMULATION
-SIM     := poppy
-SIM_RUN  = $(SIM) sim
+SIM           := poppy
+SIM_RUN        = $(SIM) sim
+SIM_FLAGS     := -nospecify
+SIM_TOP_FLAG  := --top
+SIM_SEED_FLAG := --seed
 
 # EQUIVALENCE
 EQUIV         := eqcheck
