@@ -95,7 +95,7 @@ module async_fifo #(
     write_gray_one_bit: assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
         $countones(wr_gray_q ^ $past(wr_gray_q)) <= 1);
 
-    read_gray_one_bit: assert property (@(posedge rd_clk) disable iff (!rd_rst_n || rd_clear || $past(rd_clear))
-        $countones(rd_gray_q ^ $past(rd_gray_q)) <= 1);
+    read_gray_one_bit: assert property (@(posedge rd_clk) disable iff (!rd_rst_n || rd_clear)
+        !$past(rd_clear) |-> $countones(rd_gray_q ^ $past(rd_gray_q)) <= 1);
 
 endmodule

@@ -13,12 +13,4 @@ package munia_pkg;
     localparam int BIST_ADDR_LSB = 8;
     localparam int BIST_ADDR_MSB = 15;
 
-    // FAIL FLAG ORDER
-    localparam int FAIL_COEF0 = 0;
-    localparam int FAIL_HIST  = 4;
-    localparam int FAIL_PMET  = 5;
-    localparam int FAIL_PDEC  = 6;
-    localparam int FAIL_PSUB  = 7;
-    localparam int FAIL_ERASE = 8;
-
 endpackage

@@ -101,6 +101,7 @@ module sram_1p_256x64 (
 
     // ASSERTIONS
     bist_en_guard: assert property (@(posedge clk)
-        $changed(bist_en) |-> !(func_men || bist_mem_en) && !$past(func_men || bist_mem_en));
+        (bist_en ^ $past(bist_en)) === 1'b1
+            |-> !(func_men || bist_mem_en) && !$past(func_men || bist_mem_en));
 
 endmodule

@@ -135,7 +135,8 @@ module sram_2p_256x32 (
         !(read_access && write_access && read_address == write_address));
 
     bist_en_guard: assert property (@(posedge clk)
-        $changed(bist_en) |-> !(port_a_men || port_b_men || port_a_bist_men || port_b_bist_men)
-                              && !$past(port_a_men || port_b_men || port_a_bist_men || port_b_bist_men));
+        (bist_en ^ $past(bist_en)) === 1'b1
+            |-> !(port_a_men || port_b_men || port_a_bist_men || port_b_bist_men)
+                && !$past(port_a_men || port_b_men || port_a_bist_men || port_b_bist_men));
 
 endmodule
