@@ -320,8 +320,9 @@ A coefficient access names a lane, a pair and a word index ``j`` (0 to 23). It i
 next slot. A read takes the word from the capture register: when a pass runs, the value that the pass reads; when the
 slot is idle, port A reads it in that cycle. A write goes through port B in cycle ``j + 3``: when a pass runs, it
 replaces that word's LMS write-back; when the slot is idle, it is written alone. Either way the access is done within
-one frame (96 cycles) of the request, and a write takes effect from the pair's next pass on. Access during the reset
-sweep waits for the sweep to end.
+101 cycles of the request (up to one frame to reach cycle ``j``, three cycles to the write and one for the done
+strobe), and a write takes effect from the pair's next pass on. Access during the reset sweep waits for the sweep to
+end.
 
 At the engine's ports a request (``coef_req`` with ``coef_we``, lane, pair, word and data) is held until
 ``coef_done``, a one-cycle strobe with ``coef_rdata`` valid, and is lowered before the next edge. An access to a lane
@@ -445,8 +446,9 @@ AFE bus
 
 An AFE word is 16 bits, ``{pair[1:0], sample[13:0]}``, sent as four nibbles on ``afe_data[3:0]``, most significant
 nibble first, on a rising, a falling, a rising and a falling edge of ``afe_clk``. ``afe_frame`` is high with the first
-nibble and low with the other three. A new ``afe_frame`` before the fourth nibble drops the partial word and counts a
-framing error. Words cross to ``clk`` through an asynchronous FIFO of 8 words with Gray-coded pointers; the read side
+nibble and low with the other three. A new ``afe_frame`` before the fourth nibble drops the partial word, counts a
+framing error and starts a new word. ``afe_frame`` high on a falling edge also drops the partial word and counts a
+framing error, but starts no word, because a word begins on a rising edge. Words cross to ``clk`` through an asynchronous FIFO of 8 words with Gray-coded pointers; the read side
 moves each word at once into its pair's sample buffer (2 samples). A word for a pair whose buffer is full is dropped
 and counted (``SAMPLE_DROPS``).
 
@@ -569,7 +571,7 @@ clock buffer and synchronizer stands behind its wrapper; a wrapper's kit cell is
      - test-mode clock selects (``sg13g2_mux2_2``; select is ``test_mode``)
    * - ``u_rst_clk``, ``u_rst_afe``, ``u_rst_fr``
      - ``reset_sync``
-     - reset synchronizers (two ``sync_cell`` stages; bypass mux for test mode)
+     - reset synchronizers (one two-stage ``sync_cell``, and a ``clock_mux`` ``u_bypass`` for test mode)
    * - ``u_engine/u_coef0`` to ``u_engine/u_coef3``
      - ``sram_2p_256x32``
      - coefficient memory of lane 0 to 3; the macro is the wrapper's instance ``u_mem``
@@ -659,6 +661,10 @@ A read on port A (or a 1P read) presented before clock edge ``k`` is sampled by 
 register holds the word from edge ``k + 1`` until the next read's data arrives. A write presented before edge ``k`` is
 done at edge ``k``. ``wr_mask`` bit 1 writes that data bit. While ``test_mode`` is high the wrapper holds ``MEN`` and
 ``BIST_MEN`` low. Every wrapper ties ``A_DLY`` and ``B_DLY`` (or ``DLY``) high.
+
+The wrappers have no reset input. The capture register is a plain flop on ``DOUT`` without reset, and the collar's
+compare flops are cleared by ``clear``, which the sequencer holds high from the chip reset until a march starts and
+again once it has ended, so the collar is known shortly after the chip reset while ``clk`` runs.
 
 The BIST bus, driven from registers of the sequencer:
 
@@ -752,4 +758,9 @@ Pair ``p``'s field of a packed vector is the ``p``-th slice from bit 0 (``smp_da
 ``fail_flags`` order: ``coef0``, ``coef1``, ``coef2``, ``coef3``, ``hist``, ``pmet``, ``pdec``, ``psub``, ``erase``
 (bit 0 first); ``BIST_RESULT`` uses the same order. The engine reset is
 ``eng_clear = CTRL.SOFT_RESET | hold_engine`` registered in the ``clk`` domain, and the write-side resets of the input
-FIFOs are ``u_rst_afe`` and ``u_rst_fr`` fed with ``rst_n & ~eng_clear``.
+FIFOs are ``u_rst_afe`` and ``u_rst_fr`` fed with ``rst_n & ~(eng_clear & ~test_mode)``, so that in test mode
+``rst_n`` alone resets the write sides.
+
+``smp_pop`` is raised only for a pair whose ``smp_valid`` is high. ``sym_take`` is raised at every pass, with or
+without ``sym_valid``, and a take while ``sym_valid`` is low counts a missing symbol in the framer receiver. A symbol
+that reaches its place in the cycle of a take is kept for the next pass.
