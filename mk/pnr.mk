@@ -1,1 +1,70 @@
-# pnr targets
+# LAYOUT OF THE CORE
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+PNR_DIR      ?= $(BUILD)/core/pnr
+PNR_THREADS  ?= 6
+PNR_NETLIST  ?= $(SYNTH_NETLIST)
+PNR_SDC      ?= $(CORE_SDC)
+PNR_LANES    ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/munia_core.sv 2>/dev/null | head -1)
+PNR_COMMON   := flow/settings.tcl flow/read_libraries.tcl flow/load_timing.tcl
+PNR_ENV       = CORE_NETLIST=$(PNR_NETLIST) CORE_SDC=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) TIMING_MODE=flow
+PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
+                $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
+                || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
+
+.PHONY: floorplan place pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/6_place.odb
+
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PNR_SDC)
+	$(PNR_STEP)
+
+$(PNR_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_scan_swap.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/4_global_place.odb: flow/global_place.tcl $(PNR_DIR)/3_pdn.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_DIR)/4_global_place.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/6_place.odb: flow/place.tcl $(PNR_DIR)/5_scan_stitch.odb
+	$(PNR_STEP)
+
+# REPORTS
+# Density per band from the placement, the global-route overflow of the street and of row B's gap, a picture.
+pnr-reports: $(PNR_DIR)/reports/bands.txt $(PNR_DIR)/reports/overflow.txt layout-image
+
+$(PNR_DIR)/reports/bands.txt: scripts/band_density.py scripts/def_reader.py $(PNR_DIR)/6_place.odb
+	@mkdir -p $(@D)
+	python3 scripts/band_density.py $(PNR_DIR)/6_place.def | tee $@
+
+$(PNR_DIR)/7_route_map.odb: flow/route_map.tcl $(PNR_DIR)/6_place.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/reports/overflow.txt: scripts/overflow_map.py scripts/def_reader.py $(PNR_DIR)/7_route_map.odb
+	python3 scripts/overflow_map.py $(PNR_DIR)/6_place.def $(PNR_DIR)/reports/7_congestion.rpt \
+	  $(PNR_DIR)/7_route_map.guide | tee $@
+
+layout-image: $(PNR_DIR)/6_place.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(PNR_DIR)/6_place.def IMAGE_PNG=$(PNR_DIR)/reports/layout.png IMAGE_RESOLUTION=2.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/image.log 2>&1
+
+# CHECKS
+check-floorplan: $(PNR_DIR)/6_place.odb
+	python3 scripts/check_floorplan.py --lanes $(PNR_LANES) $(PNR_DIR)/6_place.def
+
+# A hand-made floorplan with a turned macro, a bus pin on the north edge, a pin on TopMetal2, a macro count for
+# five lanes and uneven chains must fail on exactly those counts.
+check-floorplan-bad:
+	@python3 scripts/check_floorplan.py --lanes 5 tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_bad.txt; test $$status -eq 1 || exit 1; \
+	  for check in "macro count" "macro rows" "pin sides" "routing layers" "scan chains"; do \
+	    grep -q "^FAIL $$check:" $(BUILD)/floorplan_bad.txt || { echo "check-floorplan-bad: $$check passed"; exit 1; }; \
+	  done
+
+pnr-early: $(PNR_DIR)/6_place.odb
+	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff_early_core

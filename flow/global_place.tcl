@@ -1,0 +1,126 @@
+source flow/settings.tcl
+read_db $results/3_pdn.odb
+source flow/load_timing.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROWS BY HEIGHT
+array set row_orient {}
+array set row_spans {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  set box [$row getBBox]
+  set row_orient($y) [$row getOrient]
+  lappend row_spans($y) [list [$box xMin] [$box xMax]]
+}
+set row_step [expr {round($row_height * $dbu)}]
+set core [$block getCoreArea]
+
+# CAPTURE REGISTERS
+# Each read data pin drives one register and nothing else. The register is fixed on the first row beyond
+# the pin-face halo, under or over its pin, so that the wire from DOUT is a few microns long.
+proc free_x {row_y want width} {
+  global occupied row_spans
+  set x $want
+  if {[info exists occupied($row_y)]} {
+    foreach span [lsort -integer -index 0 $occupied($row_y)] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x $high
+      }
+    }
+  }
+  foreach span $row_spans($row_y) {
+    lassign $span low high
+    if {$x >= $low && $x + $width <= $high} {
+      return $x
+    }
+  }
+  return {}
+}
+
+set captured 0
+set missing {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_south [expr {[$inst getOrient] eq "R0"}]
+  set halo [expr {round($halo_pin_face * $dbu)}]
+  set origin [$core yMin]
+  if {$pins_south} {
+    set limit [expr {[$box yMin] - $halo - $row_step - $origin}]
+    set first_row [expr {$origin + ($limit / $row_step) * $row_step}]
+    set step [expr {-$row_step}]
+  } else {
+    set limit [expr {[$box yMax] + $halo - $origin}]
+    set first_row [expr {$origin + (($limit + $row_step - 1) / $row_step) * $row_step}]
+    set step $row_step
+  }
+
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[AB]_DOUT\[[0-9]+\]$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0 && [$net getBTermCount] == 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![[[$load getInst] getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
+      lappend missing "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend registers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$load getInst] $net]
+  }
+
+  foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry pin_x register net
+    set width [[$register getMaster] getWidth]
+    set site [expr {round($site_width * $dbu)}]
+    set want [expr {min($pin_x - $width / 2, [$core xMax] - $width)}]
+    set want [expr {[$core xMin] + (max($want - [$core xMin], 0) / $site) * $site}]
+    set row_y $first_row
+    for {set tries 0} {$tries < 8} {incr tries} {
+      if {[info exists row_spans($row_y)]} {
+        set x [free_x $row_y $want $width]
+        if {$x ne {} && $x - $want <= 4 * $width} {
+          break
+        }
+      }
+      set row_y [expr {$row_y + $step}]
+    }
+    if {$tries == 8} {
+      error "capture registers: no room for [$register getName] near its pin"
+    }
+    $register setOrient $row_orient($row_y)
+    $register setLocation $x $row_y
+    $register setPlacementStatus FIRM
+    lappend occupied($row_y) [list $x [expr {$x + $width}]]
+    set_dont_touch [$net getName]
+    incr captured
+  }
+}
+puts "capture registers: $captured fixed at their read data pins"
+if {[llength $missing] > 0} {
+  puts "capture registers: [llength $missing] read data pins drive no single register: [lrange $missing 0 15]"
+}
+
+# FIRST PLACEMENT
+# Wire length alone; it only gives the locations by which the scan chains are stitched.
+global_placement -density $place_density
+
+write_db $results/4_global_place.odb

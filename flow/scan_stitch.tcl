@@ -1,0 +1,253 @@
+source flow/settings.tcl
+read_db $results/4_global_place.odb
+foreach liberty $liberty_files {
+  read_liberty $liberty
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK ROOTS
+# A register's clock is traced back through buffers, inverters, gates and muxes (their first clock input)
+# to a port or to the register that divides it. Registers of one root and edge form one shift domain.
+proc clock_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list open $inverted]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set port [$net get1stBTerm]
+      return [list [expr {$port eq "NULL" ? "open" : [$port getName]}] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL" || [$master findMTerm D] ne "NULL"} {
+      return [list [$inst getName] $inverted]
+    }
+    set next NULL
+    foreach name {CLK A A0 A_N} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL"} {
+        set next $iterm
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return [list [$inst getName] $inverted]
+    }
+    if {[string match sg13g2_inv* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [$next getNet]
+  }
+  return [list deep $inverted]
+}
+
+# SCAN REGISTERS
+proc excluded {name} {
+  global scan_exclude
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [excluded [$inst getName]]} {
+    continue
+  }
+  lappend registers $inst
+  set domain($inst) [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  set place($inst) [list $x $y]
+}
+set total [llength $registers]
+if {$total < $scan_chains} {
+  error "scan stitch: $total scan registers"
+}
+
+# SYNCHRONIZERS
+# A first stage takes its D from another domain or an input port and feeds one register of its own domain.
+# That register follows it in the chain, so the chain never leaves a first stage for a port or another cell.
+array set follower {}
+array set first_stage {}
+foreach inst $registers {
+  set source [[$inst findITerm D] getNet]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set driver [$source getFirstOutput]
+  if {$driver eq "NULL"} {
+    set foreign [expr {[$source getBTermCount] > 0}]
+  } else {
+    set driver_inst [$driver getInst]
+    set foreign [expr {[info exists domain($driver_inst)] && [lindex $domain($driver_inst) 0] ne [lindex $domain($inst) 0]}]
+  }
+  if {!$foreign} {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D" && [$output getBTermCount] == 0} {
+    set next [[lindex $loads 0] getInst]
+    if {[info exists domain($next)] && $domain($next) eq $domain($inst)} {
+      set follower($inst) $next
+      set first_stage($inst) 1
+      set led_by($next) $inst
+    }
+  }
+}
+puts "scan stitch: $total registers, [array size first_stage] synchronizer first stages kept ahead of their second stage"
+
+# BANDS
+# Registers are shared into as many horizontal bands as chains, north to south, with equal counts.
+# A first stage and its follower count as one unit.
+set units {}
+foreach inst $registers {
+  if {[info exists led_by($inst)]} {
+    continue
+  }
+  set unit [list $inst]
+  while {[info exists follower([lindex $unit end])]} {
+    lappend unit $follower([lindex $unit end])
+  }
+  lappend units [list [lindex $place($inst) 0] [lindex $place($inst) 1] $unit]
+}
+set units [lsort -integer -decreasing -index 1 $units]
+
+set chain_units {}
+set band {}
+set count 0
+set chain 0
+foreach unit $units {
+  set size [llength [lindex $unit 2]]
+  set target [expr {round(double($total) * ($chain + 1) / $scan_chains)}]
+  if {$chain < $scan_chains - 1 && $count + $size / 2.0 > $target} {
+    lappend chain_units $band
+    set band {}
+    incr chain
+  }
+  lappend band $unit
+  incr count $size
+}
+lappend chain_units $band
+
+# ORDER
+# Inside a band, each shift domain in turn runs as a serpentine of strips, west to east in the first strip,
+# so that a chain starts beside scan_in on the west edge and ends beside scan_out on the east edge.
+proc serpentine {units strip} {
+  set strips {}
+  foreach unit $units {
+    lassign $unit x y
+    set index [expr {int(floor($y / $strip))}]
+    lappend members($index) $unit
+  }
+  set order {}
+  set east 1
+  foreach index [lsort -integer -decreasing [array names members]] {
+    if {$east} {
+      set sorted [lsort -integer -increasing -index 0 $members($index)]
+    } else {
+      set sorted [lsort -integer -decreasing -index 0 $members($index)]
+    }
+    foreach unit $sorted {
+      lappend order {*}[lindex $unit 2]
+    }
+    set east [expr {!$east}]
+  }
+  return $order
+}
+
+set strip [expr {round($scan_strip_height * $dbu)}]
+set chains {}
+foreach band $chain_units {
+  array unset by_domain
+  foreach unit $band {
+    lappend by_domain($domain([lindex [lindex $unit 2] 0])) $unit
+  }
+  set domains {}
+  foreach key [array names by_domain] {
+    lappend domains [list [llength $by_domain($key)] $key]
+  }
+  set order {}
+  foreach entry [lsort -integer -decreasing -index 0 $domains] {
+    lappend order {*}[serpentine $by_domain([lindex $entry 1]) $strip]
+  }
+  lappend chains $order
+}
+
+# STITCH
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $port connect $net
+  }
+  return $net
+}
+
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [$inst getFirstInput]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+  }
+}
+
+set index 0
+foreach order $chains {
+  set net [port_net "scan_in\[$index\]"]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    set output [$inst findITerm Q]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_link_[$inst getName]"]
+      $output connect $net
+    }
+  }
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  remove_dead_drivers $old
+  set switches 0
+  for {set k 1} {$k < [llength $order]} {incr k} {
+    if {$domain([lindex $order $k]) ne $domain([lindex $order [expr {$k - 1}]])} {
+      incr switches
+    }
+  }
+  puts "scan stitch: chain $index, [llength $order] registers, $switches changes of shift domain"
+  incr index
+}
+
+write_db $results/5_scan_stitch.odb
