@@ -448,9 +448,9 @@ An AFE word is 16 bits, ``{pair[1:0], sample[13:0]}``, sent as four nibbles on `
 nibble first, on a rising, a falling, a rising and a falling edge of ``afe_clk``. ``afe_frame`` is high with the first
 nibble and low with the other three. A new ``afe_frame`` before the fourth nibble drops the partial word, counts a
 framing error and starts a new word. ``afe_frame`` high on a falling edge also drops the partial word and counts a
-framing error, but starts no word, because a word begins on a rising edge. Words cross to ``clk`` through an asynchronous FIFO of 8 words with Gray-coded pointers; the read side
-moves each word at once into its pair's sample buffer (2 samples). A word for a pair whose buffer is full is dropped
-and counted (``SAMPLE_DROPS``).
+framing error, but starts no word, because a word begins on a rising edge. Words cross to ``clk`` through an
+asynchronous FIFO of 8 words with Gray-coded pointers; the read side moves each word at once into its pair's sample
+buffer (2 samples). A word for a pair whose buffer is full is dropped and counted (``SAMPLE_DROPS``).
 
 Framer bus
 ~~~~~~~~~~
