@@ -225,3 +225,114 @@ reset does not change registers (except as noted).
 
 ``CTRL.SOFT_RESET`` is 1 after the chip reset, so the engine stays in reset until software has set it up and clears
 the bit. Software starts a link by writing the thresholds, step sizes and ``FFE_REF``, then clearing ``SOFT_RESET``.
+
+Resets
+------
+
+Three resets act on the ports. The chip reset (``rst_n`` low for at least 200 ns) clears everything, registers
+included. The engine reset is held while ``CTRL.SOFT_RESET`` is 1 or a BIST run is going on, and clears the DSP
+path and both sides of the input FIFOs but no register. The SPI frame reset is ``spi_cs_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Chip reset
+     - Engine reset
+     - SPI frame reset
+   * - ``dd_data[3:0]``
+     - low
+     - low at once, cutting a symbol in progress
+     - no effect
+   * - ``dd_clk``
+     - stopped low
+     - keeps running
+     - no effect
+   * - ``led_sync[3:0]``
+     - low
+     - low within two ``clk`` cycles
+     - no effect
+   * - ``spi_miso``
+     - low
+     - no effect
+     - low
+   * - ``irq``
+     - low
+     - no effect (the registers keep their values)
+     - no effect
+   * - ``bist_done``, ``bist_fail``
+     - low
+     - no effect
+     - no effect
+
+After the chip reset, ``clk`` must run and ``spi_cs_n`` must stay high for at least 100 ns before the first frame.
+The AFE and framer sides leave reset on the second rising edge of their own clock after ``rst_n`` rises or the engine
+reset ends, and take their first nibble or symbol on the third. A word whose first nibble comes earlier is lost
+without a framing error. No decoded symbol reaches ``dd_data`` until 64 symbols of the pair have been decoded after the
+engine's reset sweep.
+
+Contention and ordering
+-----------------------
+
+Requests can meet on one register, memory word or buffer place. The outcome in each case is fixed as below. Where
+the order is free, the design gives no guarantee and a test must accept either result.
+
+SPI requests reach the ``clk`` domain one at a time, because a frame waits for the previous one to end. A read takes
+the register's value in one ``clk`` cycle, within four cycles after the eighth rising edge of ``spi_sclk``, so all
+32 bits come from the same cycle. A write acts within four ``clk`` cycles after the 48th edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Software coefficient read while the pair's passes run
+     - served in cycle ``j`` of the pair's next slot; the word returned is the one that pass reads, before its own
+       LMS update
+   * - Software coefficient write while the pair's passes run
+     - written in cycle ``j + 3`` of the pair's next slot in place of that word's LMS write-back, so the software
+       value wins for that pass and adapts from the next one
+   * - Coefficient command while the engine is in reset or sweeping
+     - held in ``COEF_CMD`` (busy) and served after the sweep
+   * - Engine reset during a coefficient access
+     - the access is dropped and, still pending in ``COEF_CMD``, is served again after the sweep
+   * - ``COEF_CMD`` written while busy
+     - ignored; ``COEF_ADDR`` and ``COEF_DATA`` also ignore writes while busy, so the access in progress keeps its
+       word and data
+   * - ``COEF_CMD`` with bits 0 and 1 both set
+     - a write
+   * - ``COEF_DATA`` read while busy
+     - the data of the last completed read
+   * - Register changed by the design (status, counter, interrupt bit) while an SPI read of it is in its frame
+     - the read returns the value of its sampling cycle; an order between the change and that cycle is free when they
+       fall in the same cycle
+   * - Clear-on-write of ``COUNT0`` to ``COUNT3`` or ``AFE_ERRORS`` in the cycle of an event
+     - the counter restarts at 1; no event is lost
+   * - Write of 1 to an ``IRQ_STATUS`` bit in the cycle of its event
+     - the bit stays set
+   * - Two AFE words for a pair whose two-sample buffer is full
+     - the buffer keeps its two older samples in order; each newer word is dropped and counted in ``COUNTn[7:0]``
+   * - AFE word for a full buffer in the cycle the engine pops it
+     - the pop frees the place first, so the word is kept
+   * - Two framer symbols for one pair between its passes
+     - the newer replaces the older, which counts as dropped (``COUNTn[23:16]``)
+   * - Framer symbol reaching its place in the cycle the pair's pass takes the place
+     - the pass takes the old content (a zero level and a missing count if it was empty); the new symbol waits for
+       the next pass and is not counted as dropped
+   * - Soft reset during an AFE word or a framer symbol
+     - the partial word, the words and symbols in the FIFOs, the sample buffers and the symbol places are discarded,
+       with no framing error or drop counted
+   * - Soft reset during an SPI frame
+     - no effect on the frame; the write that sets ``SOFT_RESET`` acts at its own 48th edge
+   * - Chip reset during an SPI frame
+     - the frame is dropped; a write that had not received its 48th edge does nothing
+   * - ``spi_cs_n`` high before the 48th edge
+     - a write does nothing; a read has already sampled its register, which has no side effect
+   * - ``CTRL`` write with ``BIST_START`` while a run is going on
+     - the start is ignored; ``SOFT_RESET`` in the same write still takes its new value
+   * - ``SOFT_RESET`` cleared while a run is going on
+     - the engine stays in reset until the run ends, then sweeps
+   * - ``SOFT_RESET`` set when a run ends
+     - the engine stays in reset; the sweep follows the write that clears the bit
+   * - Start of a run while a pass or a decoded symbol is in progress
+     - the engine reset cuts it; the SRAMs see no functional access from one cycle before ``BIST_EN`` rises
