@@ -31,8 +31,11 @@ module spi_slave (
     logic        request_toggle_q;
     logic        frame_read;
     logic [31:0] held_read_data;
+    logic        read_ready;
+    logic [31:0] read_word;
 
     assign frame_read = command_q[7];
+    assign read_word  = read_ready ? held_read_data : 32'd0;
 
     always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
@@ -43,7 +46,7 @@ module spi_slave (
                 count_q <= count_q + 6'd1;
             end
             if (count_q == 6'd15 && frame_read) begin
-                miso_q <= held_read_data[31];
+                miso_q <= read_word[31];
             end else if (count_q >= 6'd16 && count_q <= 6'd46 && frame_read) begin
                 miso_q <= shift_q[30];
             end else begin
@@ -62,7 +65,7 @@ module spi_slave (
                 command_q <= {command_q[6:0], spi_mosi};
             end
             if (count_q == 6'd15 && frame_read) begin
-                shift_q <= held_read_data;
+                shift_q <= read_word;
             end else if (count_q >= 6'd16 && count_q <= 6'd47) begin
                 shift_q <= {shift_q[30:0], spi_mosi};
             end
@@ -102,8 +105,9 @@ module spi_slave (
     assign req_wdata = shift_q;
 
     // READ DATA CROSSING
-    // The read data is held in the clk domain from two cycles after the request, and the frame loads it eight
-    // spi_sclk edges after the request. The acknowledge toggle only serves the assertion below.
+    // The read data is held in the clk domain from a few cycles after the request, and the frame loads it eight
+    // spi_sclk edges after the request, once the acknowledge toggle has come back. A read whose data has not
+    // arrived by then, because clk is not running, returns 0.
     logic [31:0] read_data_q;
     logic        ack_toggle_q;
     logic        ack_sync;
@@ -129,8 +133,10 @@ module spi_slave (
         .q     (ack_sync)
     );
 
+    assign read_ready = ack_sync == request_toggle_q;
+
     // ASSERTIONS
     read_data_ready: assert property (@(posedge spi_sclk) disable iff (!frame_rst_n)
-        (count_q == 6'd15 && frame_read) |-> ack_sync == request_toggle_q);
+        (count_q == 6'd15 && frame_read) |-> read_ready);
 
 endmodule
