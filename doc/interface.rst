@@ -111,7 +111,8 @@ read, bits 46 to 40 the address), bits 39 to 32 are turnaround and ignored, bits
 sampled on each rising edge. For a read, ``spi_miso`` changes after the rising edges that sample bits 32 to 1 and the
 master samples data bit ``i`` on the rising edge that samples MOSI bit ``i``. A write takes effect on the 48th edge; a
 frame that ends earlier is dropped. Extra edges after the 48th are ignored until ``spi_cs_n`` goes high. The SPI
-logic needs ``clk`` running and ``spi_cs_n`` high for at least 100 ns between frames.
+logic needs ``clk`` running and ``spi_cs_n`` high for at least 100 ns between frames. A read made while ``clk`` is
+stopped returns 0.
 
 Registers
 ---------
