@@ -42,7 +42,8 @@ foreach {role master} $macro_roles {
 }
 
 # AREA AND OUTLINE
-# The core is sized for the cells as they will be placed, so flops count at their scan size.
+# The core is sized for the cells as they will be placed, so flops count at their scan size, all but the
+# SRAM capture registers.
 set cell_area 0.0
 set macro_area 0.0
 array set swap_to $scan_swap_map
@@ -53,7 +54,13 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[info exists swap_to([$master getName])]} {
+  set data [$inst findITerm D]
+  set capture 0
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    set driver [[$data getNet] getFirstOutput]
+    set capture [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
+  }
+  if {[info exists swap_to([$master getName])] && !$capture} {
     set scan_master [[ord::get_db] findMaster $swap_to([$master getName])]
     set area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
   }
@@ -198,6 +205,38 @@ foreach inst $macros {
     set y1 [expr {$y0 + $halo_pin_face}]
   }
   create_blockage -region [list [expr {max($x0, $core_x0)}] $y0 [expr {min($x1, $core_x1)}] $y1]
+}
+
+# CROSSING GAPS
+# The gap of row B carries every net between the street and the centre band on Metal2 and Metal4. Its rows are
+# removed, so that no cells take its pins' tracks and the grid puts no rail vias in it.
+foreach name $clear_gaps {
+  set low [expr {round($gap_x0($name) * $dbu)}]
+  set high [expr {round($gap_x1($name) * $dbu)}]
+  set bottom [expr {round($row_y($name) * $dbu)}]
+  set top [expr {round($row_top($name) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $low || [$box xMin] >= $high} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($low - $x) / $pitch}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${row_name}_west $site $x $y $orient HORIZONTAL $west $pitch
+    }
+    set east_x [expr {$x + (($high - $x + $pitch - 1) / $pitch) * $pitch}]
+    set east [expr {($end - $east_x) / $pitch}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${row_name}_east $site $east_x $y $orient HORIZONTAL $east $pitch
+    }
+  }
 }
 
 # PINS

@@ -93,19 +93,26 @@ foreach inst [$block getInsts] {
     set site [expr {round($site_width * $dbu)}]
     set want [expr {min($pin_x - $width / 2, [$core xMax] - $width)}]
     set want [expr {[$core xMin] + (max($want - [$core xMin], 0) / $site) * $site}]
-    set row_y $first_row
-    for {set tries 0} {$tries < 8} {incr tries} {
-      if {[info exists row_spans($row_y)]} {
-        set x [free_x $row_y $want $width]
-        if {$x ne {} && $x - $want <= 4 * $width} {
-          break
-        }
+    # The nearest free place over the first rows beyond the halo, counting the rows stepped over as distance
+    set best {}
+    for {set tries 0} {$tries < 4} {incr tries} {
+      set candidate [expr {$first_row + $tries * $step}]
+      if {![info exists row_spans($candidate)]} {
+        continue
       }
-      set row_y [expr {$row_y + $step}]
+      set x [free_x $candidate $want $width]
+      if {$x eq {}} {
+        continue
+      }
+      set cost [expr {$x - $want + $tries * $row_step}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $x $candidate]
+      }
     }
-    if {$tries == 8} {
+    if {$best eq {}} {
       error "capture registers: no room for [$register getName] near its pin"
     }
+    lassign $best cost x row_y
     $register setOrient $row_orient($row_y)
     $register setLocation $x $row_y
     $register setPlacementStatus FIRM

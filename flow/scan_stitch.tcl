@@ -72,25 +72,48 @@ if {$total < $scan_chains} {
 }
 
 # SYNCHRONIZERS
-# A first stage takes its D from another domain or an input port and feeds one register of its own domain.
-# That register follows it in the chain, so the chain never leaves a first stage for a port or another cell.
+# A first stage takes its D from another domain or an input port, past buffers and inverters, and feeds one
+# register of its own domain. That register follows it in the chain, so the chain never leaves a first stage
+# for a port or another cell, and no chain ends on a register whose D comes from elsewhere.
+proc data_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[$net getBTermCount] > 0 ? "port" : "open"}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return open
+}
+
 array set follower {}
 array set first_stage {}
+array set foreign_data {}
 foreach inst $registers {
   set source [[$inst findITerm D] getNet]
   if {$source eq "NULL"} {
     continue
   }
-  set driver [$source getFirstOutput]
-  if {$driver eq "NULL"} {
-    set foreign [expr {[$source getBTermCount] > 0}]
+  set driver [data_source $source]
+  if {$driver eq "port"} {
+    set foreign 1
+  } elseif {$driver eq "open"} {
+    set foreign 0
+  } elseif {[info exists domain($driver)]} {
+    set foreign [expr {[lindex $domain($driver) 0] ne [lindex $domain($inst) 0]}]
+  } elseif {[$driver findITerm CLK] ne "NULL" && ![[$driver getMaster] isBlock]} {
+    set foreign [expr {[lindex [clock_root [[$driver findITerm CLK] getNet]] 0] ne [lindex $domain($inst) 0]}]
   } else {
-    set driver_inst [$driver getInst]
-    set foreign [expr {[info exists domain($driver_inst)] && [lindex $domain($driver_inst) 0] ne [lindex $domain($inst) 0]}]
+    set foreign 0
   }
   if {!$foreign} {
     continue
   }
+  set foreign_data($inst) 1
   set output [[$inst findITerm Q] getNet]
   if {$output eq "NULL"} {
     continue
@@ -146,8 +169,8 @@ foreach unit $units {
 lappend chain_units $band
 
 # ORDER
-# Inside a band, each shift domain in turn runs as a serpentine of strips, west to east in the first strip,
-# so that a chain starts beside scan_in on the west edge and ends beside scan_out on the east edge.
+# Inside a band, each shift domain in turn runs as a serpentine of strips, west to east in the first strip.
+# Domains on an inverted clock (the falling edge of afe_clk) come first, then the others by size.
 proc serpentine {units strip} {
   set strips {}
   foreach unit $units {
@@ -180,12 +203,24 @@ foreach band $chain_units {
   }
   set domains {}
   foreach key [array names by_domain] {
-    lappend domains [list [llength $by_domain($key)] $key]
+    lappend domains [list [expr {[lindex $key 1] ? 1000000 : 0} + [llength $by_domain($key)]] $key]
   }
   set order {}
   foreach entry [lsort -integer -decreasing -index 0 $domains] {
     lappend order {*}[serpentine $by_domain([lindex $entry 1]) $strip]
   }
+
+  # The last register moves to the end from the nearest place that is safe.
+  for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
+    set inst [lindex $order $k]
+    if {![info exists first_stage($inst)] && ![info exists led_by($inst)] && ![info exists foreign_data($inst)]} {
+      break
+    }
+  }
+  if {$k < 0} {
+    error "scan stitch: no register of a band may end its chain"
+  }
+  set order [concat [lreplace $order $k $k] [list $inst]]
   lappend chains $order
 }
 

@@ -1,5 +1,8 @@
 source flow/settings.tcl
 read_db $results/1_floorplan.odb
+foreach liberty $liberty_files {
+  read_liberty $liberty
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -14,14 +17,20 @@ if {$enable_net eq "NULL"} {
   $scan_enable connect $enable_net
 }
 
-proc excluded {name} {
+# The SRAM capture registers stay plain, so that nothing stands between DOUT and the register.
+proc excluded {inst} {
   global scan_exclude
   foreach pattern $scan_exclude {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern [$inst getName]]} {
       return 1
     }
   }
-  return 0
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$data getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
 }
 
 # SWAP
@@ -36,7 +45,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[excluded $name]} {
+  if {[excluded $inst]} {
     incr kept
     continue
   }
@@ -66,7 +75,7 @@ foreach inst [$block getInsts] {
     lappend plain "[$inst getName] ([$master getName])"
   }
 }
-puts "scan swap: $swapped flops swapped, $kept kept plain by the exclusion list"
+puts "scan swap: $swapped flops swapped, $kept kept plain as SRAM capture registers or by the exclusion list"
 if {[llength $plain] > 0} {
   puts "scan swap: [llength $plain] sequential cells stay without scan: [lrange $plain 0 19]"
 }

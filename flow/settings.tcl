@@ -46,6 +46,7 @@ set halo_pin_face 8.0
 set halo_back 4.0
 set halo_ends 6.0
 set macro_spacing 5.0              ;# between neighbours in one row
+set clear_gaps {B}                 ;# rows whose gap is kept free of cells for the crossing nets
 
 # Macro rows, north to south. Each entry: role, orientation, and the macro roles from west to east.
 # "gap" stands for the row's one crossing gap, which takes the width that the macros leave.

@@ -27,6 +27,8 @@ ROWS = (
 )
 TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 REPEATERS = re.compile(r"sg13g2_(buf|dlygate|inv)")
+PLAIN_FLOPS = re.compile(r"sg13g2_dfrbpq?_\d")
+CAPTURE_REACH = 50.0                # read data pin to its capture register, Manhattan
 
 
 class Checks:
@@ -313,6 +315,15 @@ class Netlist:
             net = self.pin_net.get((owner, "A"))
         return False
 
+    def data_source(self, net):
+        # Driver of a data net past buffers and inverters
+        for _ in range(64):
+            owner, pin = self.driver.get(net, (None, None))
+            if owner is None or owner == "PIN" or not REPEATERS.match(self.cell(owner)):
+                return owner, pin
+            net = self.pin_net.get((owner, "A"))
+        return None, None
+
     def source(self, net):
         # Driver of a net, past buffers and clock cells, as (instance or port, inverted)
         inverted = False
@@ -374,10 +385,11 @@ def check_scan(checks, layout, masters):
         if chain and net is None:
             last = chain[-1]
             domain = netlist.source(netlist.pin_net.get((last, "CLK")))
-            data = netlist.driver.get(netlist.pin_net.get((last, "D")), (None, None))
+            data = netlist.data_source(netlist.pin_net.get((last, "D")))
             if data[0] == "PIN":
                 foreign = not data[1].startswith("scan")
-            elif data[0] in scan_cells:
+            elif data[0] is not None and (data[0], "CLK") in netlist.pin_net and \
+                    not masters[netlist.cell(data[0])].kind.startswith("BLOCK"):
                 foreign = netlist.source(netlist.pin_net.get((data[0], "CLK")))[0] != domain[0]
             else:
                 foreign = False
@@ -403,6 +415,45 @@ def check_scan(checks, layout, masters):
                   f"{inverted_links} links inverted")
 
 
+def check_capture(checks, layout, masters):
+    netlist = Netlist(layout, masters)
+    boxes = macro_boxes(layout, masters)
+    problems = []
+    captured = 0
+    capture_registers = set()
+    for name in boxes:
+        component = layout.components[name]
+        master = masters[component.cell]
+        for pin, (direction, _) in master.pins.items():
+            if direction != "OUTPUT" or "DOUT" not in pin:
+                continue
+            net = netlist.pin_net.get((name, pin))
+            loads = netlist.loads.get(net, []) if net else []
+            if not loads:
+                continue
+            owner, load_pin = loads[0]
+            if len(loads) != 1 or load_pin != "D" or not PLAIN_FLOPS.match(netlist.cell(owner)):
+                problems.append(f"{name}/{pin} drives {[f'{o}/{p}' for o, p in loads][:3]}")
+                continue
+            px, py = master.shapes[pin]
+            if component.orient == "FS":
+                py = master.height - py
+            flop = layout.components[owner]
+            size = masters[flop.cell]
+            distance = abs(flop.x + size.width / 2 - component.x - px) + \
+                abs(flop.y + size.height / 2 - component.y - py)
+            if distance > CAPTURE_REACH:
+                problems.append(f"{owner} is {distance:.0f} um from {name}/{pin}")
+            capture_registers.add(owner)
+            captured += 1
+    checks.report("capture registers", not problems and captured > 0, "; ".join(problems[:5]) or
+                  f"{captured} read data pins each drive one plain register within {CAPTURE_REACH:.0f} um")
+    plain = [c.name for c in layout.components.values()
+             if PLAIN_FLOPS.match(c.cell) and c.name not in capture_registers]
+    checks.report("scan registers", not plain,
+                  f"{len(plain)} plain flops besides the capture registers" + (f", first {plain[0]}" if plain else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed core to its floorplan and scan targets")
     parser.add_argument("def_file")
@@ -425,6 +476,7 @@ def main():
         check_keepouts(checks, layout, masters, boxes)
         check_pins(checks, layout, pad_order, bands)
         check_layers(checks, layout)
+        check_capture(checks, layout, masters)
         check_scan(checks, layout, masters)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

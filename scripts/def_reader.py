@@ -21,6 +21,7 @@ class Master:
     width: float = 0.0
     height: float = 0.0
     pins: dict = field(default_factory=dict)      # pin name to (direction, use)
+    shapes: dict = field(default_factory=dict)    # pin name to the centre of its first shape
 
 
 @dataclass
@@ -83,6 +84,9 @@ def read_lef(paths):
                     master.pins[pin][0] = words[1]
                 elif words[0] == "USE" and pin:
                     master.pins[pin][1] = words[1]
+                elif words[0] == "RECT" and pin and pin not in master.shapes:
+                    x0, y0, x1, y1 = (float(w) for w in words[1:5])
+                    master.shapes[pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
