@@ -423,6 +423,10 @@ newest 48 are the traceback depth. Nothing is released before 64 symbols have be
 reset, so survivor words from before the reset never reach ``dd_data``. A traceback ends within 16 symbols of its
 start, before its words are overwritten.
 
+The 16 nibbles of a release become visible in the output FIFO together, once the oldest has been traced. A release
+that finds fewer than 16 free places is dropped whole and pulses ``ofifo_overflow``. This does not happen in operation,
+because a pair releases 16 nibbles every 1,536 cycles and the serializer takes one every 20.
+
 Decoded-data output
 ~~~~~~~~~~~~~~~~~~~
 
@@ -430,7 +434,8 @@ Decoded-data output
 followed by its four bits, most significant first (``u``, ``v[2]``, ``v[1]``, ``v[0]``), one bit per ``dd_clk`` cycle,
 back to back while the pair's output FIFO (32 nibbles) holds data. Data on ``dd_data`` changes one ``clk`` cycle after
 the rising edge of ``dd_clk`` at the divider, so a receiver samples on the next rising edge with most of a period of
-setup and one ``clk`` cycle of hold.
+setup and one ``clk`` cycle of hold. Only the chip reset stops the divider. An engine reset leaves ``dd_clk`` running
+and each line falls at its next change point, so ``dd_data`` never changes at another edge.
 
 Link indication
 ~~~~~~~~~~~~~~~
@@ -548,8 +553,9 @@ What each reset alone does at the ports:
 - chip reset: every output goes to its reset value (``dd_data`` low, ``dd_clk`` stopped low, ``spi_miso`` low,
   ``irq`` low, ``led_sync`` low, ``bist_done`` and ``bist_fail`` low); no port accepts a transfer until its domain
   leaves reset.
-- engine reset: ``dd_data`` goes low at once, cutting a symbol in progress; ``led_sync`` goes low; AFE words and
-  framer symbols are discarded until the write side leaves reset; registers keep their values and SPI access goes on.
+- engine reset: ``dd_data`` goes low at its next change point (within four ``clk`` cycles), cutting a symbol in
+  progress, while ``dd_clk`` runs on; ``led_sync`` goes low; AFE words and framer symbols are discarded until the
+  write side leaves reset; registers keep their values and SPI access goes on.
   No decoded symbol reaches ``dd_data`` until 64 symbols of the pair have been decoded after the sweep.
 - SPI frame reset: the frame in progress is dropped (a write that had not received its 48th bit does nothing);
   ``spi_miso`` goes low.
@@ -764,3 +770,9 @@ FIFOs are ``u_rst_afe`` and ``u_rst_fr`` fed with ``rst_n & ~(eng_clear & ~test_
 ``smp_pop`` is raised only for a pair whose ``smp_valid`` is high. ``sym_take`` is raised at every pass, with or
 without ``sym_valid``, and a take while ``sym_valid`` is low counts a missing symbol in the framer receiver. A symbol
 that reaches its place in the cycle of a take is kept for the next pass.
+
+``res_valid``, ``out_valid`` and ``in_valid`` are one-cycle strobes, at most one in any 24 cycles, and their fields are
+valid in that cycle. The erasure detector raises ``out_valid`` 7 cycles after ``res_valid``. Pair ``p``'s output FIFO
+shows its oldest nibble on ``ofifo_data[4p+3:4p]`` while ``ofifo_empty[p]`` is low, and ``ofifo_pop[p]`` high for one
+cycle removes it, the next nibble showing from the next cycle. ``released[p]`` is high from the pair's first release
+after the engine reset, and ``release_pulse[p]`` and ``ofifo_overflow[p]`` are one-cycle pulses.
