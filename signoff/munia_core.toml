@@ -76,6 +76,40 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe.u_fifo.wr_gray_q", "u_afe.u_fifo.rd_gray_q", "u_fr.u_fifo.wr_gray_q", "u_fr.u_fifo.rd_gray_q", "u_afe.error_toggle_q", "u_spi.request_toggle_q", "u_spi.ack_toggle_q"]
+reason = "Gray-coded FIFO pointers, the framing-error toggle and the SPI request and acknowledge toggles, each bit through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_afe.u_fifo.storage_q", "u_fr.u_fifo.storage_q"]
+reason = "FIFO words, read at the read pointer only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.command_q", "u_spi.shift_q"]
+reason = "the SPI command and data words, held until the next frame and taken by the register file on the synchronized request toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.read_data_q"]
+reason = "register read data, held from two core cycles after the request and loaded by the frame eight spi_sclk edges later; the assertion read_data_ready in spi_slave checks that order"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.command_q", "u_spi.shift_q", "u_spi.count_q", "u_spi.miso_q", "u_spi.request_toggle_q"]
+modes = ["func", "bist"]
+reason = "spi_sclk runs only inside a frame, and no frame starts until the chip reset has ended, so the release of rst_n meets no spi_sclk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "eng_clear_q"]
+modes = ["func", "bist"]
+reason = "the chip reset, and the engine reset for the input FIFOs' write sides, reach each domain through its reset_sync"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
