@@ -48,5 +48,7 @@ equiv: $(SYNTH_NETLIST)
 
 # CONSTRAINTS
 # Every mode of the core's SDC, held to the specification's limits on the synthesized netlist.
+SDC_CHECK_JOBS ?= 4
+
 sdc-check: $(SYNTH_NETLIST)
-	signoff run signoff/munia_core.toml --early $(SYNTH_NETLIST)
+	signoff run -j $(SDC_CHECK_JOBS) signoff/munia_core.toml --early $(SYNTH_NETLIST)
