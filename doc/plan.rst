@@ -347,7 +347,9 @@ The erased flag has hysteresis and a length limit (registers ``ERASE_HI``, ``ERA
 - an erased pair is cleared when ``S' < ERASE_LO``, and its erased-symbol count restarts;
 - an erased pair whose erased-symbol count reaches ``ERASE_MAX`` (1 to 65,535; 0 turns the limit off) is released:
   the flag clears, the pair's release bit in ``IRQ_STATUS`` is set, and the pair is held off;
-- a held-off pair is not marked erased again until ``S'`` has fallen below ``ERASE_LO``, which ends the hold-off.
+- a held-off pair is not marked erased again until ``S'`` has fallen below ``ERASE_LO``, which ends the hold-off;
+  the update that ends it marks the pair when ``S'`` is also above ``ERASE_HI`` (possible only with ``ERASE_LO``
+  above ``ERASE_HI``).
 
 The erased-symbol count is the number of symbols that have left the pair erased since the flag was last set, so the
 update that sets the flag counts 1. At each later update that does not clear the pair, a count equal to

@@ -233,14 +233,15 @@ module erasure_detector (
                     end else begin
                         count_q[pair] <= count_q[pair] + 16'd1;
                     end
-                end else if (holdoff_q[pair]) begin
+                end else begin
                     if (below_q) begin
                         holdoff_q[pair] <= 1'b0;
                     end
-                end else if (above_q) begin
-                    erased[pair]  <= 1'b1;
-                    out_erased    <= 1'b1;
-                    count_q[pair] <= 16'd1;
+                    if ((!holdoff_q[pair] || below_q) && above_q) begin
+                        erased[pair]  <= 1'b1;
+                        out_erased    <= 1'b1;
+                        count_q[pair] <= 16'd1;
+                    end
                 end
             end
         end
