@@ -67,9 +67,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Margins sit on the track grid, so rows, sites and tracks share the die's origin.
+# Margins are whole sites and rows, so rows, sites and tracks share the die's origin.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / 0.42) * 0.42}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set area_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
@@ -90,7 +90,7 @@ proc row_width {roles} {
 }
 
 # Row B must keep its crossing gap at the planned width even when the cells are fewer than planned.
-set least_gap 120.0
+set least_gap 140.0
 set row_bound 0.0
 foreach row $macro_rows {
   lassign $row name orientation roles
@@ -191,6 +191,8 @@ foreach name [array names gap_x0] {
   puts [format "floorplan: row %s gap from x %.2f to %.2f um" $name $gap_x0($name) $gap_x1($name)]
 }
 
+set die [$block getDieArea]
+
 # HALOS
 cut_rows -halo_width_x $halo_ends -halo_width_y $halo_back
 foreach inst $macros {
@@ -205,6 +207,26 @@ foreach inst $macros {
     set y1 [expr {$y0 + $halo_pin_face}]
   }
   create_blockage -region [list [expr {max($x0, $core_x0)}] $y0 [expr {min($x1, $core_x1)}] $y1]
+}
+
+# SLITS
+# The few microns between neighbouring macros, and between a macro and the die's edge, would draw nets that
+# their tracks cannot hold; they are closed to routing below Metal5.
+foreach row $macro_rows {
+  set name [lindex $row 0]
+  set edges [list [expr {[$die xMin] / double($dbu)}]]
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+      [lmap role [lindex $row 2] {expr {$role eq "gap" ? [continue] : $role_inst($role)}}]] {
+    lappend edges [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  }
+  lappend edges [expr {[$die xMax] / double($dbu)}]
+  foreach {low high} $edges {
+    if {$high - $low > 0 && $high - $low < 20.0} {
+      foreach layer {Metal2 Metal3 Metal4} {
+        create_obstruction -region [list $low $row_y($name) $high $row_top($name)] -layer $layer -except_pg
+      }
+    }
+  }
 }
 
 # CROSSING GAPS

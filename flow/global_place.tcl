@@ -126,6 +126,75 @@ if {[llength $missing] > 0} {
   puts "capture registers: [llength $missing] read data pins drive no single register: [lrange $missing 0 15]"
 }
 
+# SOUTH BAND
+# The registers that take the AFE and framer buses from their ports, and those that drive the decoded-data
+# port, are held to the south band, where the placer puts each under its own pad. The rest of these units
+# goes where its other nets pull it.
+set south_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set south_bottom [expr {min($south_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set south_top [expr {$south_bottom - round($halo_back * $dbu)}]
+set region [odb::dbRegion_create $block south_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $south_top
+
+proc behind_repeaters {iterm} {
+  # The register behind a chain of buffers from a port's net, in either direction
+  set seen 0
+  while {$iterm ne "NULL" && [incr seen] < 16} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] ne "NULL" && [$master isSequential]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      return NULL
+    }
+    if {[$iterm isInputSignal]} {
+      set next [[$inst findITerm X] getNet]
+      set loads {}
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      set iterm [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+    } else {
+      set iterm [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+  return NULL
+}
+
+set members {}
+foreach port $south_pads {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend members [behind_repeaters $iterm]
+      }
+    }
+  } else {
+    lappend members [behind_repeaters [$net getFirstOutput]]
+  }
+}
+set count 0
+foreach inst [lsort -unique $members] {
+  if {$inst ne "NULL"} {
+    $region addInst $inst
+    incr count
+  }
+}
+puts "south band: $count port registers held under the bus pads"
+
 # FIRST PLACEMENT
 # Wire length alone; it only gives the locations by which the scan chains are stitched.
 global_placement -density $place_density

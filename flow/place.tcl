@@ -23,6 +23,24 @@ detailed_placement
 improve_placement
 check_placement
 
+# SUPPLIES
+# Repair adds cells after the grid, so every supply pin is joined again and then counted.
+global_connect
+set open_supplies {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_supplies] > 0} {
+  error "place: [llength $open_supplies] supply pins on no net, first [lindex $open_supplies 0]"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area
@@ -32,6 +50,7 @@ report_worst_slack -min >> $reports/6_place_wns.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/6_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/6_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_place_drv.rpt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/6_place_check_setup.rpt
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -53,7 +53,7 @@ set clear_gaps {B}                 ;# rows whose gap is kept free of cells for t
 set macro_rows {
   {A R0 {u_coef0 u_coef1 u_coef2}}
   {B MX {u_coef3 u_hist gap u_pmet}}
-  {C MX {u_pdec u_psub gap u_erase}}
+  {C MX {u_pdec gap u_psub u_erase}}
 }
 
 # Masters of each role, so that the netlist's wrappers may name the instances as they like

@@ -15,13 +15,12 @@ def read_congestion(path):
     with open(path) as report:
         text = report.read()
     for block in re.split(r"violation type:", text)[1:]:
-        over = re.search(r"capacity:(\d+) usage:(\d+)", block)
+        over = re.search(r"congestion:(\d+)", block)
         box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", block)
         kind = block.split("\n", 1)[0].strip()
         if not over or not box:
             raise ValueError(f"unread congestion entry: {block[:120]!r}")
-        found.append((kind, tuple(float(v) for v in box.groups()),
-                      int(over.group(2)) - int(over.group(1))))
+        found.append((kind, tuple(float(v) for v in box.groups()), int(over.group(1))))
     return found
 
 
