@@ -164,6 +164,10 @@ reads and writes nothing for that pair in it. Starting a pass pops one sample an
 symbol (see the framer receiver). The frame counter runs free from the end of the engine's reset sweep, so the slots
 are fixed in time and one pass of each pair fits every 96 cycles.
 
+The engine decides one edge before cycle 0, from ``smp_valid`` at that edge. ``smp_pop`` and ``sym_take`` are then
+high until the cycle-0 edge, at which the receivers act on them and the engine takes ``smp_data``, ``sym_valid`` and
+``sym_level``.
+
 A pass is 24 cycles, numbered ``j = 0`` to ``23``. In cycle ``j`` every lane ``L`` reads word ``p*24 + j`` of its own
 coefficient memory and the history memory reads word ``p*24 + j``. Each lane performs one multiply-accumulate per
 cycle, so a pass computes ``24 * LANES`` taps.
@@ -173,7 +177,10 @@ History word
 
 A history word holds one 14-bit column and ``LANES - 1`` six-bit columns: column 0 in bits 13:0, column ``k`` (k >= 1)
 in bits ``14 + 6k - 1`` to ``14 + 6(k - 1)``. With four lanes that is 14 + 3 x 6 = 32 bits. Lane ``L`` takes column
-``L`` as its operand (a six-bit column is scaled by 256).
+``L`` as its operand (a six-bit column is scaled by 256). With three lanes the word is 26 bits and bits 31:26 are
+written with zero. Above four lanes the word no longer fits the 32-bit history memory, so the engine stops its
+elaboration with an error that names ``u_hist``; such a lane count needs a wider history memory and a new floorplan
+first.
 
 .. list-table:: Taps by column and cycle, ``LANES`` = 4
    :header-rows: 1
@@ -237,7 +244,7 @@ Cycle numbers count from the clock edge at which the memories sample the pass's 
    * - 1
      - read data in the capture registers, with no cell between the macro's ``DOUT`` and the register
    * - 2, 3
-     - multiplier stages (operand select in cycle 1)
+     - multiplier stages (the operand select comes first in stage 2, straight after the capture registers)
    * - 4 to 27
      - accumulation of taps 0 to 23
    * - 28, 29
@@ -274,7 +281,8 @@ operand. Three places differ:
 
 No coefficient is written in pass ``m`` when the pair is marked erased (after the window update of ``e[m-1]``), when
 its adaptation is disabled (``ADAPT.PAIR_EN``), or when the tap's filter is disabled (``ADAPT.FFE_EN``, ``EC_EN``,
-``DFE_EN``). The first pass after the engine's reset has no previous error, and writes nothing.
+``DFE_EN``). The first pass after the engine's reset has no previous error, and writes nothing. A pass samples the
+step sizes, the enables and the pair's erased flag once, at its cycle-1 edge, and keeps them for all its write-backs.
 
 The kept operands, the cycle-0 latches and each pair's last-decision register are reset to zero with the engine.
 
@@ -302,14 +310,17 @@ The slicer mode is set per pair (``SLICER``):
      - as mode 0
      - reserved
 
-The error is ``e = y - 256 * d``.
+The error is ``e = y - 256 * d``. The slicer mode of the pair is read at the cycle-30 edge, where ``d`` and ``e`` are
+registered.
 
 Coefficient start state
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the end of every engine reset (power-up, soft reset, BIST), a sweep of 96 cycles writes through port B every
 history word with zero and every coefficient word with zero, except the FFE reference tap of each pair (lane 0, word
-``p*24 + FFE_REF``), which is written with 1.0. The frame counter starts after the sweep. So the receiver starts from
+``p*24 + FFE_REF``), which is written with 1.0. Word ``w`` (0 to 95) is written at the ``(w + 2)``-th edge at which the
+engine is out of reset, ``sweep_busy`` is high from the engine reset until that last write, and the frame counter
+starts at the next edge with cycle 0 of slot 0. So the receiver starts from
 an open FFE and cancels nothing until it adapts; software can load coefficients over SPI and train with the slicer
 modes above. The sweep and a BIST march are the only writes that reach all coefficients at once.
 
@@ -580,9 +591,10 @@ clock buffer and synchronizer stands behind its wrapper; a wrapper's kit cell is
    * - ``u_rst_clk``, ``u_rst_afe``, ``u_rst_fr``
      - ``reset_sync``
      - reset synchronizers (one two-stage ``sync_cell``, and a ``clock_mux`` ``u_bypass`` for test mode)
-   * - ``u_engine/u_coef0`` to ``u_engine/u_coef3``
+   * - ``u_engine/u_coef0`` to ``u_engine/u_coef2``, ``u_engine/g_coef3/u_coef3``
      - ``sram_2p_256x32``
-     - coefficient memory of lane 0 to 3; the macro is the wrapper's instance ``u_mem``
+     - coefficient memory of lane 0 to 3; the macro is the wrapper's instance ``u_mem``; the fourth sits in a generate
+       block because it exists only with four lanes
    * - ``u_engine/u_hist``
      - ``sram_2p_256x32``
      - history memory
