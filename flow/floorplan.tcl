@@ -89,8 +89,7 @@ proc row_width {roles} {
   return [expr {$width + ($count - 1) * $macro_spacing}]
 }
 
-# Row B must keep its crossing gap at the planned width even when the cells are fewer than planned.
-set least_gap 140.0
+# A row with a gap keeps it at least least_gap wide, even when the cells are fewer than planned.
 set row_bound 0.0
 foreach row $macro_rows {
   lassign $row name orientation roles
@@ -212,7 +211,7 @@ foreach inst $macros {
 # SLITS
 # The few microns between neighbouring macros, and between a macro and the die's edge, would draw nets that
 # their tracks cannot hold; they are closed to routing below Metal5.
-foreach row $macro_rows {
+foreach row [expr {$close_slits ? $macro_rows : {}}] {
   set name [lindex $row 0]
   set edges [list [expr {[$die xMin] / double($dbu)}]]
   foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \

@@ -200,3 +200,4 @@ puts "south band: $count port registers held under the bus pads"
 global_placement -density $place_density
 
 write_db $results/4_global_place.odb
+write_def $results/4_global_place.def

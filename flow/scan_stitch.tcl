@@ -250,3 +250,4 @@ foreach order $chains {
 }
 
 write_db $results/5_scan_stitch.odb
+write_def $results/5_scan_stitch.def

@@ -46,7 +46,9 @@ set halo_pin_face 8.0
 set halo_back 4.0
 set halo_ends 6.0
 set macro_spacing 5.0              ;# between neighbours in one row
+set least_gap 140.0                ;# row B's crossing gap, for about 300 nets on Metal2 and Metal4
 set clear_gaps {B}                 ;# rows whose gap is kept free of cells for the crossing nets
+set close_slits 1                  ;# no routing below Metal5 in the slits beside macros
 
 # Macro rows, north to south. Each entry: role, orientation, and the macro roles from west to east.
 # "gap" stands for the row's one crossing gap, which takes the width that the macros leave.
@@ -117,3 +119,9 @@ set scan_strip_height 40.0         ;# serpentine strips inside a chain's band
 # TIMING
 set ocv_derate 0.05
 set place_density 0.62
+
+# TRIALS
+# A file named by PNR_OVERRIDES may change any of these for one run; runs/ says which a run used.
+if {[info exists ::env(PNR_OVERRIDES)] && $::env(PNR_OVERRIDES) ne ""} {
+  source $::env(PNR_OVERRIDES)
+}

@@ -6,7 +6,9 @@ PNR_NETLIST  ?= $(SYNTH_NETLIST)
 PNR_SDC      ?= $(CORE_SDC)
 PNR_LANES    ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/munia_core.sv 2>/dev/null | head -1)
 PNR_COMMON   := flow/settings.tcl flow/read_libraries.tcl flow/load_timing.tcl
-PNR_ENV       = CORE_NETLIST=$(PNR_NETLIST) CORE_SDC=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) TIMING_MODE=flow
+PNR_OVERRIDES ?=
+PNR_ENV       = CORE_NETLIST=$(PNR_NETLIST) CORE_SDC=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) TIMING_MODE=flow \
+                PNR_OVERRIDES=$(PNR_OVERRIDES)
 PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
                 $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
                 || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
@@ -28,7 +30,7 @@ $(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_scan_swap.odb
 $(PNR_DIR)/4_global_place.odb: flow/global_place.tcl $(PNR_DIR)/3_pdn.odb
 	$(PNR_STEP)
 
-$(PNR_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_DIR)/4_global_place.odb
+$(PNR_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/clock_roots.tcl $(PNR_DIR)/4_global_place.odb
 	$(PNR_STEP)
 
 $(PNR_DIR)/6_place.odb: flow/place.tcl $(PNR_DIR)/5_scan_stitch.odb

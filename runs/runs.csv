@@ -1,0 +1,6 @@
+run,design,netlist,settings,stage,wns_ns,tns_ns,hold_ns,overflow_edges,overflow_tracks,row_b_gap_overflow_tracks,drc,core_um,utilization_pct,design_area_um2,street_density_pct,centre_density_pct
+pnr-01,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-01.tcl,place,1.19,0.00,-0.66,152,232,50,not routed,2238.7 x 1084.9,51.8,1258868,37.6,31.9
+pnr-02,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-02.tcl,place,1.16,0.00,-0.69,40,61,1,not routed,2238.7 x 1084.9,51.8,1258574,39.1,31.4
+pnr-03,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-03.tcl,place,1.16,0.00,-0.66,43,47,0,not routed,2238.7 x 1084.9,51.9,1259421,36.5,33.5
+pnr-04,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-04.tcl,place,1.16,0.00,-0.66,26,48,12,not routed,2238.7 x 1084.9,51.9,1259421,36.5,33.5
+pnr-05,munia_core,synthesis at 98841ef (23370 cells),flow/settings.tcl,place,1.19,0.00,-0.62,3,4,0,not routed,2258.9 x 1084.9,51.4,1258969,36.1,33.0
