@@ -192,12 +192,15 @@ module filter_engine #(
         localparam int OPERAND_WIDTH = (lane == 0) ? 14 : 6;
 
         logic [OPERAND_WIDTH-1:0] operand;
+        logic [OPERAND_WIDTH-1:0] captured_operand;
         logic [5:0]               next_column;
 
         if (lane == 0) begin : g_sample_column
-            assign operand = column0;
+            assign operand          = column0;
+            assign captured_operand = hist_rd_data[13:0];
         end else begin : g_symbol_column
-            assign operand = columns[lane];
+            assign operand          = columns[lane];
+            assign captured_operand = hist_rd_data[14+6*(lane-1) +: 6];
         end
 
         if (lane < LANES - 1) begin : g_continued
@@ -213,28 +216,29 @@ module filter_engine #(
             .LANE  (lane),
             .LANES (LANES)
         ) u_lane (
-            .clk             (clk),
-            .rst_n           (rst_n),
-            .eng_clear       (eng_clear),
-            .op_valid        (op_valid),
-            .op_index        (op_index),
-            .op_pair         (op_pair),
-            .coefficient     (coef_captured[lane]),
-            .operand         (operand),
-            .next_column     (next_column),
-            .adapt           (adapt),
-            .negate          (negate),
-            .filter_enable   (filter_enable),
-            .mu_ffe          (pass_mu_ffe),
-            .mu_ec           (pass_mu_ec),
-            .mu_dfe          (pass_mu_dfe),
-            .sweep_write     (sweep_write),
-            .sweep_reference (sweep_reference),
-            .software_write  (write_lane[lane]),
-            .software_data   (software_data),
-            .wr_en           (coef_wr_en[lane]),
-            .wr_data         (coef_wr_data[lane]),
-            .accumulator     (accumulators[lane])
+            .clk              (clk),
+            .rst_n            (rst_n),
+            .eng_clear        (eng_clear),
+            .op_valid         (op_valid),
+            .op_index         (op_index),
+            .op_pair          (op_pair),
+            .coefficient      (coef_captured[lane]),
+            .operand          (operand),
+            .captured_operand (captured_operand),
+            .next_column      (next_column),
+            .adapt            (adapt),
+            .negate           (negate),
+            .filter_enable    (filter_enable),
+            .mu_ffe           (pass_mu_ffe),
+            .mu_ec            (pass_mu_ec),
+            .mu_dfe           (pass_mu_dfe),
+            .sweep_write      (sweep_write),
+            .sweep_reference  (sweep_reference),
+            .software_write   (write_lane[lane]),
+            .software_data    (software_data),
+            .wr_en            (coef_wr_en[lane]),
+            .wr_data          (coef_wr_data[lane]),
+            .accumulator      (accumulators[lane])
         );
     end
 

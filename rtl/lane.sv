@@ -14,12 +14,13 @@ module lane #(
     input  logic [1:0]               op_pair,
     input  logic [23:0]              coefficient,
     input  logic [OPERAND_WIDTH-1:0] operand,
-    input  logic [5:0]               next_column,     // column LANE+1, for the line continuation
+    input  logic [OPERAND_WIDTH-1:0] captured_operand, // the same column before substitution
+    input  logic [5:0]               next_column,      // column LANE+1, for the line continuation
 
     // Pass settings
     input  logic                     adapt,
     input  logic                     negate,
-    input  logic [2:0]               filter_enable,   // {DFE, EC, FFE}
+    input  logic [2:0]               filter_enable,    // {DFE, EC, FFE}
     input  logic [3:0]               mu_ffe,
     input  logic [3:0]               mu_ec,
     input  logic [3:0]               mu_dfe,
@@ -220,7 +221,8 @@ module lane #(
     end
 
     // LMS UPDATE
-    // The old operand of a tap is the next tap's operand, which is on the bus one cycle after the tap's own.
+    // The old operand of a tap is the next tap's operand, in the capture register one cycle after the tap's own.
+    // It is taken before substitution, which is shorter: a tap whose next tap is a newest entry keeps its operand.
     logic [OPERAND_WIDTH-1:0] old_operand;
     logic signed [23:0]       old_value;
     logic signed [23:0]       step;
@@ -228,7 +230,7 @@ module lane #(
     logic [24:0]              update_sum;
     logic [23:0]              updated;
 
-    assign old_operand = special_q ? special_operand_q : operand;
+    assign old_operand = special_q ? special_operand_q : captured_operand;
     assign old_value   = 24'($signed(old_operand)) <<< SCALE;
     assign step        = old_value >>> mu_q;
     assign step_term   = step ^ {24{negate_q}};
