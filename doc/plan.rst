@@ -179,7 +179,7 @@ A history word holds one 14-bit column and ``LANES - 1`` six-bit columns: column
 in bits ``14 + 6k - 1`` to ``14 + 6(k - 1)``. With four lanes that is 14 + 3 x 6 = 32 bits. Lane ``L`` takes column
 ``L`` as its operand (a six-bit column is scaled by 256). With three lanes the word is 26 bits and bits 31:26 are
 written with zero. Above four lanes the word no longer fits the 32-bit history memory, so the engine stops its
-elaboration with an error that names ``u_hist``; such a lane count needs a wider history memory and a new floorplan
+elaboration with an error that names ``u_hist``. Such a lane count needs a wider history memory and a new floorplan
 first.
 
 .. list-table:: Taps by column and cycle, ``LANES`` = 4
