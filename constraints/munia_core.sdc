@@ -93,9 +93,13 @@ if {!$test} {
     set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_outputs
     set_output_delay {*}[at_mean_arrival clk] -min 0.0 $tester_outputs
 }
-if {$mode eq "flow"} {
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+if {!$test} {
+    # SCAN INPUTS
+    # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
+    set scan_inputs [get_ports {scan_in[*]}]
+    if {$mode eq "flow"} { lappend scan_inputs {*}[get_ports scan_en] }
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $scan_inputs
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
 }
 
 # DECODED-DATA BUS
@@ -111,12 +115,11 @@ set_multicycle_path -hold -start 3 -from [get_clocks clk] -to [get_ports {dd_dat
 
 # ASYNCHRONOUS PORTS
 if {!$test} {
-    set async_inputs [get_ports {rst_n scan_in[*]}]
+    set async_inputs [get_ports rst_n]
     set async_outputs [get_ports {irq led_sync[*] bist_done bist_fail scan_out[*]}]
-    # rst_n reaches only the first stages of the reset synchronizers, and scan_in only shift paths; one core cycle
-    # bounds both, and neither has a hold check against a clock.
+    # rst_n reaches only the first stages of the reset synchronizers, so one core cycle bounds it.
     set_max_delay -ignore_clock_latency $clk_period -from $async_inputs
-    # Asynchronous assertion and scan data have no hold relation to any clock.
+    # Its assertion is asynchronous and its release is synchronized, so it has no hold relation to any clock.
     set_false_path -hold -from $async_inputs
     # Status levels that the board and the host read without a clock; two core cycles bound the pad and wire.
     set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -to $async_outputs
