@@ -50,6 +50,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The tester's quarter period holds for scan_in in every mode, as the scan flops' data pins are always timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.785]
+
 # CORE PARTITION
 [[macro]]
 name = "munia_core"

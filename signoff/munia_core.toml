@@ -63,6 +63,12 @@ output_ns = [0.0, 55.0]
 name = "dd_data*"
 output_ns = [0.0, 12.25]
 
+# The tester's quarter period holds for scan_in in every mode, as the scan flops' data pins are always timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.785]
+
 # MEMORIES
 # u_engine/u_coef0..3, u_engine/u_hist, u_decoder/u_pmet
 [[macro]]
