@@ -57,3 +57,4 @@ report_worst_slack -min
 
 write_db $results/6_place.odb
 write_def $results/6_place.def
+write_verilog $results/6_place.v

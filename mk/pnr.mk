@@ -13,7 +13,7 @@ PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
                 $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
                 || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
 
-.PHONY: floorplan place pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early
+.PHONY: floorplan place pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early pnr-ci
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/6_place.odb
@@ -67,6 +67,12 @@ check-floorplan-bad:
 	  for check in "macro count" "macro rows" "pin sides" "routing layers" "scan chains"; do \
 	    grep -q "^FAIL $$check:" $(BUILD)/floorplan_bad.txt || { echo "check-floorplan-bad: $$check passed"; exit 1; }; \
 	  done
+
+# The flow through placement for every landing: the checks above, and no constraint that matched nothing.
+pnr-ci: check-floorplan check-floorplan-bad
+	@if grep -H -E "WARNING.*not found" $(PNR_DIR)/logs/[0-9]_*.log; then \
+	  echo "pnr-ci: constraints name objects that the netlist lacks"; exit 1; fi
+	@cat $(PNR_DIR)/reports/6_place_wns.rpt
 
 pnr-early: $(PNR_DIR)/6_place.odb
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(BUILD)/signoff_early_core
