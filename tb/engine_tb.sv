@@ -214,6 +214,19 @@ module engine_tb;
   bit expected_change [4][LANES][WORDS]; // and must, because LMS changed it
   bit [31:0] expected_history [4][WORDS];
   munia_result_t expected_result [4];
+  int pass_sample [4];
+  int pass_level [4];
+
+  // setting changes planned against a pass start
+  int erased_offset [4];             // 1: seen at the pass's cycle-1 edge, 2: one edge later
+  bit erased_value [4];
+  bit pair_en_value [4];
+  longint erased_edge [4];
+  int settings_offset;
+  int settings_pair;
+  bit [2:0] settings_filter;
+  bit [3:0] settings_mu [3];
+  longint settings_edge;
 
   bit [31:0] completed [MEMORIES][4][WORDS];   // model words after each pair's last finished pass
   bit [31:0] shadow [MEMORIES][256];
@@ -412,20 +425,38 @@ module engine_tb;
       symbol_level[pair] = random.level();
     end
 
+    in_flight[pair] = 1;
+    start_edge[pair] = cycle;
+    pass_sample[pair] = sample;
+    pass_level[pair] = level;
+    passes_run[pair]++;
+
+    // planned setting changes, seen from the cycle-1 edge on or from the edge after it
+    if (erased_offset[pair] > 0)
+      erased_edge[pair] = cycle + erased_offset[pair] - 1;
+    if (settings_offset > 0 && settings_pair == pair)
+      settings_edge = cycle + settings_offset - 1;
+  endfunction
+
+  // MODEL PASS at the cycle-1 edge, where the pass samples its step sizes, enables and erased flag
+  function automatic void model_pass(int pair);
+    int sample;
+    munia_result_t result;
+    sample = pass_sample[pair];
+
     // bad input for the bench itself, the model gets another sample once
-    if (wrong_sample && pair == 2 && passes_run[pair] == 50)
+    if (wrong_sample && pair == 2 && passes_run[pair] == 51)
       sample = (sample == 8191) ? 8190 : sample + 1;
 
     load_settings_from_ports();
     for (int lane = 0; lane < LANES; lane++)
       for (int word = 0; word < WORDS; word++)
         expected_coef[pair][lane][word] = model.coefficient_word(pair, lane, word);
-    result = model.pass(pair, sample, level, erased[pair]);
+    result = model.pass(pair, sample, pass_level[pair], erased[pair]);
     if (trace_pair == pair)
-      $display("trace: edge %0d pair %0d pass %0d sample %0d level %0d erased %0b: y %0d d %0d e %0d", cycle, pair,
-               passes_run[pair], sample, level, erased[pair], result.y, result.d, result.e);
-    in_flight[pair] = 1;
-    start_edge[pair] = cycle;
+      $display("trace: edge %0d pair %0d pass %0d sample %0d level %0d erased %0b: y %0d d %0d e %0d",
+               start_edge[pair], pair, passes_run[pair] - 1, sample, pass_level[pair], erased[pair], result.y,
+               result.d, result.e);
     expected_result[pair] = result;
     for (int lane = 0; lane < LANES; lane++)
       for (int word = 0; word < WORDS; word++) begin
@@ -435,7 +466,21 @@ module engine_tb;
       end
     for (int word = 0; word < WORDS; word++)
       expected_history[pair][word] = model.history_word(pair, word)[31:0];
-    passes_run[pair]++;
+  endfunction
+
+  function automatic void apply_plans();
+    for (int p = 0; p < 4; p++)
+      if (erased_offset[p] > 0 && erased_edge[p] == cycle) begin
+        erased_drive[p] = erased_value[p];
+        pair_en_drive[p] = pair_en_value[p];
+        erased_offset[p] = 0;
+      end
+    if (settings_offset > 0 && settings_edge == cycle) begin
+      filter_en_drive = settings_filter;
+      for (int f = 0; f < 3; f++)
+        mu_drive[f] = settings_mu[f];
+      settings_offset = 0;
+    end
   endfunction
 
   // READS: port A of every memory follows the passes in flight
@@ -642,9 +687,13 @@ module engine_tb;
 
 
       if (!eng_clear) begin
-        for (int p = 0; p < 4; p++)
+        for (int p = 0; p < 4; p++) begin
           if (smp_pop[p])
             start_pass(p);
+          else if (in_flight[p] && cycle - start_edge[p] == 1)
+            model_pass(p);
+        end
+        apply_plans();
 
         // a slot whose pair has held a sample for a whole slot runs a pass
         for (int p = 0; p < 4; p++) begin
@@ -771,9 +820,18 @@ module engine_tb;
       int pair;
       pair = random.range(0, 3);
       wait_safe(pair);
-      erased_drive[pair] = random.chance(40);
-      if (random.chance(20))
-        pair_en_drive[pair] = ~pair_en_drive[pair];
+      if (random.chance(50)) begin
+        erased_drive[pair] = random.chance(40);
+        if (random.chance(20))
+          pair_en_drive[pair] = ~pair_en_drive[pair];
+      end else begin
+        // change in the edges around the next pass's cycle-1 edge, where the pass samples it
+        erased_value[pair] = random.chance(40);
+        pair_en_value[pair] = random.chance(80);
+        erased_offset[pair] = random.range(1, 2);
+        while (erased_offset[pair] != 0)
+          @(posedge clk);
+      end
     end
     wait_safe(0);
     for (int p = 0; p < 4; p++) begin
@@ -818,13 +876,24 @@ module engine_tb;
   endtask
 
   task automatic case_settings(int rounds);
-    $display("case step sizes and filter enables, changed in quiet frames");
+    $display("case step sizes and filter enables, changed in quiet frames and at a pass's cycle-1 edge");
     for (int n = 0; n < rounds; n++) begin
-      quiet_engine();
-      filter_en_drive = 3'(random.range(0, 7));
-      for (int f = 0; f < 3; f++)
-        mu_drive[f] = 4'(random.range(0, 15));
-      fill_all();
+      if (n % 2 == 0) begin
+        quiet_engine();
+        filter_en_drive = 3'(random.range(0, 7));
+        for (int f = 0; f < 3; f++)
+          mu_drive[f] = 4'(random.range(0, 15));
+        fill_all();
+      end else begin
+        settings_pair = random.range(0, 3);
+        settings_filter = 3'(random.range(0, 7));
+        for (int f = 0; f < 3; f++)
+          settings_mu[f] = 4'(random.range(0, 15));
+        wait_safe(settings_pair);
+        settings_offset = random.range(1, 2);
+        while (settings_offset != 0)
+          @(posedge clk);
+      end
       wait_all_passes(8);
     end
     quiet_engine();
@@ -960,6 +1029,10 @@ module engine_tb;
       in_flight[p] = 0;
       passes_run[p] = 0;
       valid_run[p] = 0;
+      erased_offset[p] = 0;
+      erased_value[p] = 0;
+      pair_en_value[p] = 1;
+      erased_edge[p] = 0;
     end
     for (int memory = 0; memory < MEMORIES; memory++)
       for (int address = 0; address < 256; address++) begin
@@ -968,6 +1041,9 @@ module engine_tb;
         last_read_value[memory][address] = 0;
         last_read_edge[memory][address] = -1;
       end
+    settings_offset = 0;
+    settings_pair = 0;
+    settings_edge = 0;
     pair_en_drive = 4'hF;
     filter_en_drive = 3'b111;
     mu_drive[0] = 4'(random.range(0, 4));
@@ -994,7 +1070,7 @@ module engine_tb;
     if (test == "all" || test == "idle")
       case_idle_slots(20);
     if (test == "all" || test == "settings")
-      case_settings(6);
+      case_settings(12);
     if (test == "all" || test == "access")
       case_coefficient_access(60);
     if (test == "all" || test == "reset")
