@@ -126,6 +126,12 @@ path is an SRAM read into its capture register (``u_engine.u_coef0.u_mem`` to ``
 6.72 ns), so the 336 capture registers sit at their pins with no cell in front. The chains hold 972, 971, 972
 and 971 registers, and ``make check-floorplan`` passes its 12 checks.
 
+The early sign-off of the placed DEF (``signoff run signoff/munia_core.toml --early``) gives SIGNOFF PARTIAL
+with lock, sdc, constrained and exceptions passing (41, 33 and 3 items). A static drop estimate on the placed
+grid, with an input activity of 0.1 and no clock tree (22 mW), reads 0.26% on VDD and 0.22% on VSS against the
+specification's 2%; it stands only for the strap sizes, since the sign-off's drop check needs the workload's
+activity.
+
 What is not checked yet
 -----------------------
 
