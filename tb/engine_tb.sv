@@ -240,6 +240,7 @@ module engine_tb;
   bit sweeping;
   longint sweep_start;
   longint sweep_busy_cycles;
+  longint sweep_end;                 // first edge with sweep_busy low, cycle 0 of slot 0
   longint sweep_first_write;
   longint sweep_last_write;
   bit sweep_written [MEMORIES][4 * WORDS];
@@ -408,6 +409,9 @@ module engine_tb;
     if (!slot_known) begin
       slot_known = 1;
       slot_base = cycle - 24 * pair;
+      if (sweeps_checked > 0 && ((slot_base - sweep_end) % 96 + 96) % 96 != 0)
+        mismatch($sformatf("frame starts at edge %0d, not in step with the sweep's end at edge %0d", slot_base,
+                           sweep_end));
     end else if (((cycle - slot_base - 24 * pair) % 96) != 0)
       mismatch($sformatf("pair %0d pass at edge %0d is off its slot (frame base %0d)", pair, cycle, slot_base));
 
@@ -567,6 +571,9 @@ module engine_tb;
           if (sweep_first_write < 0)
             sweep_first_write = cycle;
           sweep_last_write = cycle;
+          if (int'(probe_wr_addr[memory]) != int'(cycle - sweep_start) - 1)
+            mismatch($sformatf("memory %0d: sweep writes word %0d at the %0d-th edge out of reset", memory,
+                               probe_wr_addr[memory], cycle - sweep_start + 1));
           if (!sweep_busy)
             mismatch($sformatf("memory %0d: sweep write of word %0d while sweep_busy is low", memory,
                                probe_wr_addr[memory]));
@@ -723,9 +730,10 @@ module engine_tb;
             sweeping = 0;
             if (sweep_busy_cycles == 0)
               mismatch("sweep_busy never rose after the engine reset");
-            if (sweep_last_write - sweep_first_write >= 96)
-              mismatch($sformatf("reset sweep writes spread over edges %0d to %0d, more than 96 cycles",
-                                 sweep_first_write, sweep_last_write));
+            if (sweep_busy_cycles != 97 || cycle - sweep_start != 97)
+              mismatch($sformatf("sweep_busy high for %0d edges and low at the %0d-th edge out of reset, not 97 and 98",
+                                 sweep_busy_cycles, cycle - sweep_start + 1));
+            sweep_end = cycle;
             if (sweeps_checked == 0)
               $display("reset sweep: sweep_busy high %0d cycles, writes from edge %0d to %0d after the reset ended",
                        sweep_busy_cycles, sweep_first_write - sweep_start, sweep_last_write - sweep_start);
