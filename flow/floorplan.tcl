@@ -114,10 +114,7 @@ initialize_floorplan -site CoreSite \
 
 # TRACKS
 # Pitches follow the cell grid (0.48 um sites, 0.42 um between Metal1 tracks), not the stock platform file.
-foreach layer {Metal1 Metal3 Metal5} {
-  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
-foreach layer {Metal2 Metal4} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
 make_tracks TopMetal1
@@ -142,9 +139,7 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-set row_names {}
 set next_top $core_y1
-set band_after {A street B centre C south}
 foreach row $macro_rows {
   lassign $row name orientation roles
   set height 0.0
@@ -261,10 +256,6 @@ foreach name $clear_gaps {
 }
 
 # PINS
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height_real [expr {[$die dy] / double($dbu)}]
-
 # South ports sit under their pads: the pads span the core's width and both ring gaps.
 set pad_pitch [expr {($core_x1 - $core_x0 + 2 * $pad_ring_gap) / [llength $south_pads]}]
 set index 0
@@ -285,7 +276,7 @@ foreach group $pin_groups {
 
 set unplanned {}
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]

@@ -136,7 +136,6 @@ lappend chain_units $band
 # Inside a band, each shift domain in turn runs as a serpentine of strips, west to east in the first strip.
 # Domains on an inverted clock (the falling edge of afe_clk) come first, then the others by size.
 proc serpentine {units strip} {
-  set strips {}
   foreach unit $units {
     lassign $unit x y
     set index [expr {int(floor($y / $strip))}]
@@ -165,12 +164,17 @@ foreach band $chain_units {
   foreach unit $band {
     lappend by_domain($domain([lindex [lindex $unit 2] 0])) $unit
   }
-  set domains {}
+  set inverted {}
+  set upright {}
   foreach key [array names by_domain] {
-    lappend domains [list [expr {[lindex $key 1] ? 1000000 : 0} + [llength $by_domain($key)]] $key]
+    if {[lindex $key 1]} {
+      lappend inverted [list [llength $by_domain($key)] $key]
+    } else {
+      lappend upright [list [llength $by_domain($key)] $key]
+    }
   }
   set order {}
-  foreach entry [lsort -integer -decreasing -index 0 $domains] {
+  foreach entry [concat [lsort -integer -decreasing -index 0 $inverted] [lsort -integer -decreasing -index 0 $upright]] {
     lappend order {*}[serpentine $by_domain([lindex $entry 1]) $strip]
   }
 

@@ -382,6 +382,11 @@ def check_scan(checks, layout, masters):
             net = netlist.pin_net.get((owner, "Q"))
         lengths.append(len(chain))
         inverted_links += inversions
+        falling = [netlist.source(netlist.pin_net.get((name, "CLK")))[1] for name in chain]
+        if True in falling:
+            last_falling = len(falling) - 1 - falling[::-1].index(True)
+            if False in falling[:last_falling]:
+                problems.append(f"chain {index} has falling-edge registers after rising-edge ones")
         if chain and net is None:
             last = chain[-1]
             domain = netlist.source(netlist.pin_net.get((last, "CLK")))
@@ -412,7 +417,7 @@ def check_scan(checks, layout, masters):
         problems.append(f"{len(unenabled)} scan registers not enabled by scan_en, first {sorted(unenabled)[0]}")
     checks.report("scan chains", not problems, "; ".join(problems[:6]) or
                   f"{CHAINS} chains of {lengths} registers from scan_in to scan_out, enabled by scan_en, "
-                  f"{inverted_links} links inverted")
+                  f"falling-edge registers first, {inverted_links} links inverted")
 
 
 def check_capture(checks, layout, masters):
