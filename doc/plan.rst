@@ -244,7 +244,7 @@ Cycle numbers count from the clock edge at which the memories sample the pass's 
    * - 1
      - read data in the capture registers, with no cell between the macro's ``DOUT`` and the register
    * - 2, 3
-     - multiplier stages (the operand select comes first in stage 2, straight after the capture registers)
+     - multiplier stages (the operand select is in cycle 2, ahead of the first stage)
    * - 4 to 27
      - accumulation of taps 0 to 23
    * - 28, 29
