@@ -118,6 +118,24 @@ and widened the core by 20 um. What is left is 3 edges in the centre band::
     row C gap 789                   0           0                                20.5%   32.6%   18.5%    6.9%
     whole core                      3           4
 
+The gap's own tiles, from ``scripts/overflow_map.py`` (vertical tracks of Metal2 and Metal4 taken by the
+global routes in each 7.2 um gcell, in tenths, north at the top; the row of 5s and 6s at the bottom is the
+centre band's edge and the top row the street's)::
+
+    row B gap 1416: vertical track use per 7.2 um gcell, north at the top, tenths (X: overflow)
+      76466655563554565644
+      55554444444444555533
+      54444544444444564443
+      44544564464444555433
+      44444544444445445433
+      44444544444445444433
+      55444544444445344433
+      54555544444445345533
+      44455444444445345533
+      65466636665555456643
+
+(every second row is left out here). No tile of the gap overflows.
+
 Timing and scan in pnr-05
 -------------------------
 
