@@ -109,7 +109,7 @@ module coef_access #(
     end
 
     // READ DATA
-    // The word is in the lane's capture register during the operand stage; an access outside the lanes reads 0.
+    // The word is in the lane's capture register during the operand stage. An access outside the lanes reads 0.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata_q <= '0;

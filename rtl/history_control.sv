@@ -91,7 +91,7 @@ module history_control #(
     end
 
     // REWRITE
-    // Word j + 1 gets this cycle's operands; after cycle 23 word 0 gets them one column to the right.
+    // Word j + 1 gets this cycle's operands, and after cycle 23 word 0 gets them one column to the right.
     logic [WORD_BITS-1:0] shifted_word;
 
     always_comb begin

@@ -139,7 +139,7 @@ module lane #(
 
     // KEPT OPERANDS AND LATCH
     // A line's oldest tap has no next tap in this pass, so its operand is kept per pair for the next pass.
-    // Lane 0 keeps FFE tap 15; the last lane keeps the EC's last tap and DFE tap 16.
+    // Lane 0 keeps FFE tap 15, and the last lane keeps the EC's last tap and DFE tap 16.
     logic [OPERAND_WIDTH-1:0] kept_line_q [4];
     logic [OPERAND_WIDTH-1:0] kept_dfe_q [4];
     logic [5:0]               latch_q;
@@ -222,7 +222,7 @@ module lane #(
 
     // LMS UPDATE
     // The old operand of a tap is the next tap's operand, in the capture register one cycle after the tap's own.
-    // It is taken before substitution, which is shorter: a tap whose next tap is a newest entry keeps its operand.
+    // It is taken before substitution to keep the path short, since a tap followed by a newest entry keeps its own.
     logic [OPERAND_WIDTH-1:0] old_operand;
     logic signed [23:0]       old_value;
     logic signed [23:0]       step;
