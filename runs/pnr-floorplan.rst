@@ -125,16 +125,25 @@ centre band's edge and the top row the street's)::
     row B gap 1416: vertical track use per 7.2 um gcell, north at the top, tenths (X: overflow)
       76466655563554565644
       55554444444444555533
+      55554444444444555533
       54444544444444564443
       44544564464444555433
+      44544564464444555433
       44444544444445445433
+      44544544444445445433
+      44444544444445444443
+      44444544444445444433
       44444544444445444433
       55444544444445344433
+      44454544444445345533
       54555544444445345533
+      44545544444445345533
+      44545544444445345533
       44455444444445345533
+      55555445444445445433
       65466636665555456643
 
-(every second row is left out here). No tile of the gap overflows.
+No tile of the gap overflows.
 
 Timing and scan in pnr-05
 -------------------------
