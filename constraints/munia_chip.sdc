@@ -61,6 +61,11 @@ if {!$test} {
     set_input_delay {*}[at_mean_arrival spi_sclk] -min 0.0 $spi_inputs
     set_output_delay {*}[at_mean_arrival spi_sclk] -max 50.0 [get_ports spi_miso]
     set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+
+    # SCAN INPUTS
+    # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [get_ports {scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
 } else {
     # TESTER
     # In shift and capture the tester drives and strobes every pin on clk, with a quarter period each way.
@@ -70,13 +75,6 @@ if {!$test} {
     set_input_delay {*}[at_mean_arrival clk] -min 0.0 $tester_inputs
     set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_outputs
     set_output_delay {*}[at_mean_arrival clk] -min 0.0 $tester_outputs
-}
-
-if {!$test} {
-    # SCAN INPUTS
-    # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [get_ports {scan_in[*]}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
 }
 
 # DECODED-DATA BUS

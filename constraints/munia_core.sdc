@@ -83,6 +83,13 @@ if {!$test} {
     set_input_delay {*}[at_mean_arrival spi_sclk] -min -0.25 $spi_inputs
     set_output_delay {*}[at_mean_arrival spi_sclk] -max 55.0 [get_ports spi_miso]
     set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+
+    # SCAN INPUTS
+    # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
+    set scan_inputs [get_ports {scan_in[*]}]
+    if {$mode eq "flow"} { lappend scan_inputs {*}[get_ports scan_en] }
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $scan_inputs
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
 } else {
     # TESTER
     # In shift and capture the tester drives and strobes every pin on clk, with a quarter period each way.
@@ -93,15 +100,6 @@ if {!$test} {
     set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_outputs
     set_output_delay {*}[at_mean_arrival clk] -min 0.0 $tester_outputs
 }
-if {!$test} {
-    # SCAN INPUTS
-    # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
-    set scan_inputs [get_ports {scan_in[*]}]
-    if {$mode eq "flow"} { lappend scan_inputs {*}[get_ports scan_en] }
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $scan_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
-}
-
 # DECODED-DATA BUS
 # dd_data counts from the forwarded clock at its own port.
 set_output_delay -clock dd_clk -max 12.25 [get_ports {dd_data[*]}]
