@@ -363,9 +363,10 @@ The erased flag has hysteresis and a length limit (registers ``ERASE_HI``, ``ERA
   above ``ERASE_HI``).
 
 The erased-symbol count is the number of symbols that have left the pair erased since the flag was last set, so the
-update that sets the flag counts 1. At each later update that does not clear the pair, a count equal to
+update that sets the flag counts 1. At each later update that does not clear the pair, a count equal to or above
 ``ERASE_MAX`` releases it and any other count grows by one. A pair therefore carries the flag for at most
-``ERASE_MAX`` consecutive symbols.
+``ERASE_MAX`` consecutive symbols, and lowering ``ERASE_MAX`` below the count of an erased pair releases it at its
+next symbol.
 
 The hold-off keeps adaptation running after a timed release, so that a pair whose error comes from the filters
 themselves can converge rather than being frozen again at the next symbol.

@@ -58,7 +58,7 @@ class munia_erasure_model;
       if (sum[pair] < int'(regs.erase_lo)) begin
         erased[pair] = 0;
         count[pair] = 0;
-      end else if (regs.erase_max != 0 && count[pair] == regs.erase_max) begin
+      end else if (regs.erase_max != 0 && count[pair] >= regs.erase_max) begin
         erased[pair] = 0;
         count[pair] = 0;
         held_off[pair] = 1;

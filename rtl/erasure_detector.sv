@@ -189,7 +189,7 @@ module erasure_detector (
         end else if (stage_q[5]) begin
             above_q <= new_sum_q > erase_hi;
             below_q <= new_sum_q < erase_lo;
-            limit_q <= erase_max != 16'd0 && count_q[pair] == erase_max;
+            limit_q <= erase_max != 16'd0 && count_q[pair] >= erase_max;
         end
     end
 
