@@ -47,6 +47,7 @@ def main():
     core_bench["files"] = ["rtl/munia_chip.sv"] + bench["files"]
     core_bench["instance"] = "dut.u_core"
     core["bench"] = core_bench
+    chip["macros"] = MACROS + ["munia_core"]
     core["flow"] = {"config": "flow/settings.tcl", "sdc": ["constraints/munia_core.sdc"]}
     out = {"design.json": chip, "designs/munia_core.json": core}
     for name, data in out.items():
