@@ -9,7 +9,6 @@ file mkdir $reports
 # Congestion is allowed so that the map shows every overflow instead of stopping at the first. The router
 # writes its report only where there is overflow, so an empty one stands for none.
 close [open $reports/7_congestion.rpt w]
-set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

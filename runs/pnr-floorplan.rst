@@ -159,6 +159,10 @@ grid, with an input activity of 0.1 and no clock tree (22 mW), reads 0.26% on VD
 specification's 2%; it stands only for the strap sizes, since the sign-off's drop check needs the workload's
 activity.
 
+pnr-06 is the committed flow on a later synthesis (commit f58b1d3, 23,428 cells): WNS +1.14 ns, no global-route
+overflow anywhere, chains of 972, 971, 972 and 971 registers, 12 of 12 floorplan checks and the same early
+sign-off verdict, written to ``build/signoff_early_core``.
+
 What is not checked yet
 -----------------------
 

@@ -4,3 +4,4 @@ pnr-02,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-02.tcl,plac
 pnr-03,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-03.tcl,place,1.16,0.00,-0.66,43,47,0,not routed,2238.7 x 1084.9,51.9,1259421,36.5,33.5
 pnr-04,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-04.tcl,place,1.16,0.00,-0.66,26,48,12,not routed,2238.7 x 1084.9,51.9,1259421,36.5,33.5
 pnr-05,munia_core,synthesis at 98841ef (23370 cells),flow/settings.tcl,place,1.19,0.00,-0.62,3,4,0,not routed,2258.9 x 1084.9,51.4,1258969,36.1,33.0
+pnr-06,munia_core,synthesis at f58b1d3 (23428 cells),flow/settings.tcl,place,1.14,0.00,-0.63,0,0,0,not routed,2258.9 x 1084.9,51.4,1259777,36.0,32.2
