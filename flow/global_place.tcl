@@ -18,8 +18,8 @@ set row_step [expr {round($row_height * $dbu)}]
 set core [$block getCoreArea]
 
 # CAPTURE REGISTERS
-# Each read data pin drives one register and nothing else. The register is fixed on the first row beyond
-# the pin-face halo, under or over its pin, so that the wire from DOUT is a few microns long.
+# Each read data pin drives one register and nothing else. The register is fixed on the nearest free place
+# of the first four rows beyond the pin-face halo, so that the wire from DOUT is a few microns long.
 proc free_x {row_y want width} {
   global occupied row_spans
   set x $want

@@ -24,7 +24,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # DESIGN
 set design munia_core
-set lanes 4
+set lanes [expr {[info exists ::env(PNR_LANES)] && $::env(PNR_LANES) ne "" ? $::env(PNR_LANES) : 4}]
 set design_netlist [expr {[info exists ::env(CORE_NETLIST)] ? $::env(CORE_NETLIST) : "build/core/synth/munia_core.v"}]
 set design_sdc [expr {[info exists ::env(CORE_SDC)] ? $::env(CORE_SDC) : "constraints/munia_core.sdc"}]
 set results [expr {[info exists ::env(PNR_RESULTS)] ? $::env(PNR_RESULTS) : "build/core/pnr"}]
@@ -40,7 +40,7 @@ set site_width 0.48
 set street_height 360.0
 set centre_height 230.0
 
-# Halos, left bottom right top, for a macro in R0 (pins on its bottom edge).
+# Halos of each macro: its pin face, its back and its two ends.
 # The pin face keeps a channel for the Metal2 escapes; the capture registers sit just beyond it.
 set halo_pin_face 8.0
 set halo_back 4.0

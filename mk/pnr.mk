@@ -8,7 +8,7 @@ PNR_LANES    ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' r
 PNR_COMMON   := flow/settings.tcl flow/read_libraries.tcl flow/load_timing.tcl
 PNR_OVERRIDES ?=
 PNR_ENV       = CORE_NETLIST=$(PNR_NETLIST) CORE_SDC=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) TIMING_MODE=flow \
-                PNR_OVERRIDES=$(PNR_OVERRIDES)
+                PNR_LANES=$(PNR_LANES) PNR_OVERRIDES=$(PNR_OVERRIDES)
 PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
                 $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
                 || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
