@@ -574,6 +574,74 @@ What each reset alone does at the ports:
 - SPI frame reset: the frame in progress is dropped (a write that had not received its 48th bit does nothing);
   ``spi_miso`` goes low.
 
+Floorplan and budgets
+---------------------
+
+Die and core
+~~~~~~~~~~~~
+
+The die height comes from the pad ring. The east and west edges hold 14 pads of 80 um between two 180 um corners,
+with a 5 um I/O filler between neighbouring pads, inside 70 um bond pads and a 70 um seal-ring offset on each side:
+140 + 140 + 360 + 1,120 + 65 = 1,825 um. With the pad cells, a 40 um gap to the core ring and the core's own margin,
+the core partition is about 1,100 um tall (1,084.9 um of rows in run pnr-06).
+
+The core width follows from the area at 53% utilization, counting standard cells and macros over the core. The nine
+macros take 792,100 um2 (six 702.83 x 136.97 um, two 784.48 x 118.78 um, one 236.8 x 118.78 um). The first
+synthesis gave 438,000 um2 of cells at scan size, which at 53% would need a core 2,139 um wide. Row B needs more: its
+three 702.83 um macros and the 140 um gap that carries the nets between the street and the centre band take 2,249 um,
+so the core is 2,258.9 um wide and placed utilization is 51.4% (run pnr-06). The clock tree and timing repair add
+cells, and the die outline is fixed at RTL freeze from the routed core's measured area.
+
+Rows
+~~~~
+
+Rows run east to west. No macro is turned, since their pins are on one long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, north to south
+     - Contents
+     - Height (run pnr-06)
+   * - Row A
+     - ``u_coef0``, ``u_coef1``, ``u_coef2``, pins facing south (R0)
+     - 137 um
+   * - filter street
+     - lanes, history control, lane sums, slicer, branch metrics, add-compare-select
+     - 362 um
+   * - Row B
+     - ``u_coef3``, ``u_hist`` together, ``u_pmet`` after a 140 um gap, pins facing north (MX)
+     - 137 um
+   * - centre band
+     - erasure detector, traceback, scheduler, register file, SPI, BIST, FIFO read sides
+     - 233 um
+   * - Row C
+     - ``u_pdec``, a 443 um gap, ``u_psub``, ``u_erase``, pins facing north (MX)
+     - 119 um
+   * - south band
+     - the bus port registers, under their pads
+     - 95 um
+
+Macros block Metal1 to Metal4 and Metal5 runs east to west, so nets cross a macro row only in its gaps. The 5 um
+slits between neighbouring macros are closed to routing below Metal5, because they overflowed.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Clock to ``DOUT`` of the macros is about 5.3 ns at the slow corner. With a 7.142 ns period, 214 ps of setup
+uncertainty and a 5% late derate on the macro's delay, about 1.1 ns remains for the wire to the capture register and
+its setup, so each capture register is placed at its macro's ``DOUT`` pin with no cell in front of it. The address and
+write side has about 5 ns to spare. The clock to a macro may run ahead of its capture registers by up to a few hundred
+picoseconds to give the read path more room.
+
+Power
+~~~~~
+
+The core grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps over the whole
+core, which are the core's supply pins. The chip joins them with TopMetal2 straps and a TopMetal1/TopMetal2 ring fed by
+the seven core supply pairs. The static drop budget of 3% of the supply per rail is shared as 2% in the core and 1% at
+the chip.
+
 Implementation names
 --------------------
 
