@@ -38,6 +38,7 @@ module lane #(
 
     localparam int SCALE = 14 - OPERAND_WIDTH;      // symbol levels sit in bits 13:8 of a 14-bit operand
     localparam int PRODUCT_WIDTH = OPERAND_WIDTH + 24;
+    localparam int ACCUMULATOR_WIDTH = 40 - SCALE;
     localparam logic [23:0] UNITY = 24'h400000;
 
     // TAP CLASS
@@ -122,10 +123,11 @@ module lane #(
     end
 
     // ACCUMULATE
-    logic [39:0] product_term;
-    logic [39:0] accumulator_q;
+    // A symbol lane's products have eight zero bits at the bottom, so its accumulator leaves them out.
+    logic [ACCUMULATOR_WIDTH-1:0] product_term;
+    logic [ACCUMULATOR_WIDTH-1:0] accumulator_q;
 
-    assign product_term = 40'($signed(product)) << SCALE;
+    assign product_term = ACCUMULATOR_WIDTH'($signed(product));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -135,44 +137,66 @@ module lane #(
         end
     end
 
-    assign accumulator = accumulator_q;
+    assign accumulator = 40'(accumulator_q) << SCALE;
 
     // KEPT OPERANDS AND LATCH
     // A line's oldest tap has no next tap in this pass, so its operand is kept per pair for the next pass.
     // Lane 0 keeps FFE tap 15, and the last lane keeps the EC's last tap and DFE tap 16.
-    logic [OPERAND_WIDTH-1:0] kept_line_q [4];
-    logic [OPERAND_WIDTH-1:0] kept_dfe_q [4];
-    logic [5:0]               latch_q;
+    logic [OPERAND_WIDTH-1:0] kept_line;
+    logic [OPERAND_WIDTH-1:0] kept_dfe;
     logic [OPERAND_WIDTH-1:0] latch_operand;
     logic                     keeps_operand;
 
     assign keeps_operand = tap_keeps_ffe | tap_keeps_ec | tap_keeps_dfe;
-    assign latch_operand = OPERAND_WIDTH'({latch_q, 8'd0} >> SCALE);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int pair = 0; pair < 4; pair++) begin
-                kept_line_q[pair] <= '0;
-                kept_dfe_q[pair]  <= '0;
+    if (LANE == 0 || LANE == LANES - 1) begin : g_kept_line
+        logic [OPERAND_WIDTH-1:0] kept_q [4];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                kept_q <= '{default: '0};
+            end else if (eng_clear) begin
+                kept_q <= '{default: '0};
+            end else if (op_valid && (tap_keeps_ffe || tap_keeps_ec)) begin
+                kept_q[op_pair] <= operand;
             end
-            latch_q <= '0;
-        end else if (eng_clear) begin
-            for (int pair = 0; pair < 4; pair++) begin
-                kept_line_q[pair] <= '0;
-                kept_dfe_q[pair]  <= '0;
+        end
+
+        assign kept_line = kept_q[op_pair];
+    end else begin : g_no_kept_line
+        assign kept_line = '0;
+    end
+
+    if (LANE == LANES - 1) begin : g_kept_dfe
+        logic [OPERAND_WIDTH-1:0] kept_q [4];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                kept_q <= '{default: '0};
+            end else if (eng_clear) begin
+                kept_q <= '{default: '0};
+            end else if (op_valid && tap_keeps_dfe) begin
+                kept_q[op_pair] <= operand;
             end
-            latch_q <= '0;
-        end else begin
-            if (op_valid && (tap_keeps_ffe || tap_keeps_ec)) begin
-                kept_line_q[op_pair] <= operand;
-            end
-            if (op_valid && tap_keeps_dfe) begin
-                kept_dfe_q[op_pair] <= operand;
-            end
-            if (op_valid && op_index == 5'd0 && LANE < LANES - 1) begin
+        end
+
+        assign kept_dfe      = kept_q[op_pair];
+        assign latch_operand = '0;
+    end else begin : g_latch
+        logic [5:0] latch_q;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                latch_q <= '0;
+            end else if (eng_clear) begin
+                latch_q <= '0;
+            end else if (op_valid && op_index == 5'd0) begin
                 latch_q <= next_column;
             end
         end
+
+        assign kept_dfe      = '0;
+        assign latch_operand = OPERAND_WIDTH'({latch_q, 8'd0} >> SCALE);
     end
 
     // LMS STAGE REGISTERS
@@ -188,9 +212,9 @@ module lane #(
         if (tap_takes_latch) begin
             special_operand = latch_operand;
         end else if (tap_keeps_dfe) begin
-            special_operand = kept_dfe_q[op_pair];
+            special_operand = kept_dfe;
         end else begin
-            special_operand = kept_line_q[op_pair];
+            special_operand = kept_line;
         end
     end
 

@@ -16,10 +16,11 @@ module lane_adder #(
     localparam int HALF = LANES / 2;
 
     // FIRST STAGE
+    // The upper half holds symbol lanes only, whose sums end in eight zero bits that are not registered.
     logic signed [41:0] lower_sum;
-    logic signed [41:0] upper_sum;
+    logic signed [33:0] upper_sum;
     logic signed [41:0] lower_q;
-    logic signed [41:0] upper_q;
+    logic signed [33:0] upper_q;
 
     always_comb begin
         lower_sum = '0;
@@ -28,7 +29,7 @@ module lane_adder #(
             lower_sum = lower_sum + 42'($signed(accumulators[lane]));
         end
         for (int lane = HALF; lane < LANES; lane++) begin
-            upper_sum = upper_sum + 42'($signed(accumulators[lane]));
+            upper_sum = upper_sum + 34'($signed(accumulators[lane][39:8]));
         end
     end
 
@@ -36,7 +37,7 @@ module lane_adder #(
     logic signed [19:0] scaled;
     logic [15:0]        saturated;
 
-    assign scaled = 20'((lower_q + upper_q) >>> 22);
+    assign scaled = 20'((lower_q + $signed({upper_q, 8'd0})) >>> 22);
 
     always_comb begin
         if (scaled[19:15] == 5'b00000 || scaled[19:15] == 5'b11111) begin
