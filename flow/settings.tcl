@@ -22,6 +22,25 @@ foreach master $macro_masters {
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Corners of the sign-off, by role; the SRAMs have no fast view at -40 C, so they take the one at -55 C.
+set corner_names {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+proc corner_liberty {role} {
+  global platform sram_ref macro_masters corner_names
+  lassign [dict get $corner_names $role] cells macros
+  set files [list $platform/lib/sg13g2_stdcell_$cells.lib]
+  foreach master $macro_masters {
+    lappend files $sram_ref/lib/${master}_$macros.lib
+  }
+  return $files
+}
+set repair_corners {slow fast}
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}       ;# capacitance at each corner against the nominal extraction
+set rcx_rules $platform/rcx_patterns.rules
+
 # DESIGN
 set design munia_core
 set lanes [expr {[info exists ::env(PNR_LANES)] && $::env(PNR_LANES) ne "" ? $::env(PNR_LANES) : 4}]
@@ -119,6 +138,29 @@ set scan_strip_height 40.0         ;# serpentine strips inside a chain's band
 # TIMING
 set ocv_derate 0.05
 set place_density 0.62
+
+# CLOCK TREE
+set cts_cluster_size 8             ;# the kit's fanout limit holds on clock nets too
+set cts_max_skew 0.1
+set cts_ndr half
+set macro_clock_levels 2           ;# tree levels between a macro's own buffer and its capture registers' leaves
+set macro_clock_buffer sg13g2_buf_8
+
+# TIMING REPAIR
+set setup_margin 0.1
+set hold_margin 0.1                ;# the SRAMs' write pins ask for it; the flops get it too
+
+# ROUTING
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30              ;# percent below the ratios, for detailed routes longer than their guides
+set route_iterations 64
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO ON THE ROUTED DATABASE
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
 # TRIALS
 # A file named by PNR_OVERRIDES may change any of these for one run; runs/ says which a run used.

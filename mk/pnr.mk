@@ -1,7 +1,7 @@
 # LAYOUT OF THE CORE
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 PNR_DIR      ?= $(BUILD)/core/pnr
-PNR_THREADS  ?= 6
+PNR_THREADS  ?= 8
 PNR_NETLIST  ?= $(SYNTH_NETLIST)
 PNR_SDC      ?= $(CORE_SDC)
 PNR_LANES    ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/munia_core.sv 2>/dev/null | head -1)
@@ -13,10 +13,12 @@ PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
                 $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
                 || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
 
-.PHONY: floorplan place pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early pnr-ci
+.PHONY: floorplan place route gds pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early pnr-ci
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/6_place.odb
+route: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) $(PNR_SDC)
 	$(PNR_STEP)
@@ -35,6 +37,70 @@ $(PNR_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/clock_roots.tcl $(PNR_DI
 
 $(PNR_DIR)/6_place.odb: flow/place.tcl $(PNR_DIR)/5_scan_stitch.odb
 	$(PNR_STEP)
+
+$(PNR_DIR)/7_cts.odb: flow/cts.tcl flow/load_corners.tcl flow/stage_reports.tcl $(PNR_DIR)/6_place.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/8_global_route.odb: flow/global_route.tcl $(PNR_DIR)/7_cts.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/9_antenna.odb: flow/antenna.tcl $(PNR_DIR)/8_global_route.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/10_route.odb: flow/detail_route.tcl $(PNR_DIR)/9_antenna.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/11_fill.odb: flow/fill.tcl flow/extract_corners.tcl $(PNR_DIR)/10_route.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/12_eco.odb: flow/eco.tcl flow/extract_corners.tcl $(PNR_DIR)/11_fill.odb
+	$(PNR_STEP)
+
+$(PNR_DIR)/final.odb: flow/final.tcl flow/extract_corners.tcl $(PNR_DIR)/12_eco.odb
+	$(PNR_STEP)
+
+# GDS
+# The router's DEF streamed with the kit's cell layouts; the SRAMs' GDS holds empty placeholder cells.
+PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+GDS_EMPTY    := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$\d+)?
+
+$(PNR_DIR)/final.gds: scripts/def_to_gds.py $(PNR_DIR)/final.odb
+	$(PYTHON_EXE) scripts/def_to_gds.py --tech $(PNR_PLATFORM)/sg13g2.lyt \
+	  --lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef --lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach master,$(SRAM_MASTERS),--lef $(SRAM_REF)/lef/$(master).lef) \
+	  --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),--cells $(SRAM_REF)/gds/$(master).gds) \
+	  --allow-empty '$(GDS_EMPTY)' --top munia_core $(PNR_DIR)/final.def $@ > $(PNR_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from the constraints without their input drivers.
+VIEWS_DIR   ?= $(BUILD)/core/views
+VIEW_SDC     = $(VIEWS_DIR)/munia_core_views.sdc
+VIEW_FILES   = $(VIEWS_DIR)/munia_core.lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/munia_core_$(corner).lib \
+               $(VIEWS_DIR)/munia_core_$(corner).spef) $(VIEWS_DIR)/munia_core.v $(VIEWS_DIR)/munia_core.sdc
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEW_SDC): $(PNR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/munia_core_%.lib: flow/views.tcl $(VIEW_SDC) $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	$(PNR_ENV) PNR_VIEWS=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR) -threads $(PNR_THREADS) -exit flow/views.tcl \
+	  > $(PNR_DIR)/logs/views_$*.log 2>&1 || { tail -n 30 $(PNR_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/munia_core.lef $(VIEWS_DIR)/munia_core.sdc: $(VIEWS_DIR)/munia_core_slow.lib
+
+$(VIEWS_DIR)/munia_core_%.spef: $(PNR_DIR)/final.odb
+	cp $(PNR_DIR)/final_$*.spef $@
+
+$(VIEWS_DIR)/munia_core.v: $(PNR_DIR)/final.odb
+	cp $(PNR_DIR)/final.v $@
 
 # REPORTS
 # Density per band from the placement, the global-route overflow of the street and of row B's gap, a picture.

@@ -1,0 +1,76 @@
+source flow/settings.tcl
+read_db $results/11_fill.odb
+set ::clock_tree_built 1
+source flow/load_corners.tcl
+source flow/stage_reports.tcl
+
+set reports $results/reports
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# The repair works from the parasitics that the fill stage extracted from this very database.
+foreach corner $repair_corners {
+  read_spef -corner $corner $results/11_fill_$corner.spef
+}
+stage_reports 12_eco_before
+
+# PINS OF EVERY NET
+# Nets whose pins change or move lose their wires before the route, so that the router draws them anew.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+
+set touched 0
+dict for {name terms} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: $touched nets changed"
+global_route -end_incremental -congestion_report_file $reports/12_congestion.rpt
+
+# ROUTE AND FILL AGAIN
+detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $reports/12_antenna.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+drt::check_drc -output_file $reports/12_eco_fill_drc.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $results/12_eco.odb
+write_def $results/12_eco.def
+
+# TIMING ON EXTRACTED WIRES
+set spef_stem $results/12_eco
+source flow/extract_corners.tcl
+report_design_area
+stage_reports 12_eco
