@@ -3,6 +3,8 @@ SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS ?= 4
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
+CHIP_SYNTH_SCRIPT := tools/synth_chip.tcl
+CHIP_SYNTH_RUN     = $(SYNTH) $(CHIP_SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
 
 # PLACE AND ROUTE
 PNR := laypnr
