@@ -37,6 +37,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis $test [get_ports test_mode]
 # scan_en is held by the tester: high only while shifting.
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+if {$test} {
+    # The core's clock muxes take clk in shift and capture, so the tester holds the interface clocks low there.
+    set_case_analysis 0 [get_ports {afe_clk fr_clk spi_sclk}]
+}
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,6 +1,29 @@
+# CHIP SYNTHESIS
+# The pads as the RTL places them around the core partition, which stays a black box with the ports of its RTL.
+CHIP_DIR           := $(abspath $(BUILD)/chip)
+CHIP_SDC           := constraints/munia_chip.sdc
+CHIP_SYNTH_DIR     := $(BUILD)/chip/synth
+CHIP_SYNTH_NETLIST := $(CHIP_SYNTH_DIR)/munia_chip.v
+CHIP_RTL_FILES      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>/dev/null)
+
+.PHONY: chip-synth chip-early
+
+chip-synth: $(CHIP_SYNTH_NETLIST)
+
+$(CHIP_SYNTH_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(CHIP_SYNTH_NETLIST): $(CHIP_SYNTH_DIR)/files.f $(CHIP_RTL_FILES) $(CHIP_SDC) $(CHIP_SYNTH_SCRIPT)
+	$(CHIP_SYNTH_RUN) files=$< sdc=$(CHIP_SDC) out=$(@D) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# Constraints of every mode on the synthesized chip, as CI runs them.
+chip-early: $(CHIP_SYNTH_NETLIST)
+	signoff run signoff/munia_chip.toml --early $< --out $(BUILD)/signoff/ci_chip_early
+
 # CHIP RING
 # PNR comes from the tools include. The ring-only layout is the chip netlist without u_core.
-CHIP_DIR      := $(abspath $(BUILD)/chip)
 KIT           := $(PDK_ROOT)/ihp-sg13g2
 KIT_KLAYOUT   := $(KIT)/libs.tech/klayout
 CHIP_THREADS  ?= 3
