@@ -15,6 +15,8 @@ SIM_RUN        = $(SIM) sim
 SIM_FLAGS     := -nospecify
 SIM_TOP_FLAG  := --top
 SIM_SEED_FLAG := --seed
+SIM_THREADS   ?= 4
+SIM_GATE_FLAGS = $(SIM_FLAGS) --timescale 1ns/1ps --threads $(SIM_THREADS)
 
 # EQUIVALENCE
 EQUIV         := eqcheck
