@@ -23,3 +23,166 @@ ci-equiv: place
 
 ci-early: place
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
+
+# OWN CHECKS
+# Scripts of our own for what sign-off does not measure. Each prints PASS, FAIL or N/A on its last line. A miss on
+# the design's own files stands in signoff/pending under a key of its own until the check passes again, and each
+# check is shown to fail once on a bad input by its *-bad target.
+OWN_DIR       := $(BUILD)/own
+OWN_NETLIST   ?= $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/6_place.v)
+OWN_DEF       ?= $(firstword $(wildcard $(PNR_DIR)/final.def) $(PNR_DIR)/6_place.def)
+PENDING       := signoff/pending
+CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS)
+SLEW_SDCS     := constraints/munia_core.sdc constraints/munia_chip.sdc
+CORE_SIGNOFF  := $(SIGNOFF_OUT)/munia_core
+CHIP_SIGNOFF  := $(SIGNOFF_OUT)/munia_chip
+CHIP_DEF      ?= $(BUILD)/chip/final.def
+
+# $(call own_record,KEY,LOG,REASON): the log's last line decides. A miss sets the row KEY of the pending list to
+# REASON and fails the recipe; a pass or N/A removes the row.
+define own_record
+last="$$(tail -n 1 $(2))"; echo "$$last"; \
+case "$$last" in \
+  PASS*|N/A*|"BENCH PASS") python3 scripts/pending.py $(PENDING) $(1) ;; \
+  *) python3 scripts/pending.py $(PENDING) $(1) "$(3)"; exit 1 ;; \
+esac
+endef
+
+.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-bad \
+        own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
+        own-grid-current-chip own-grid-current-bad
+
+own-checks: own-scan own-reset-x own-bist own-utilization own-flat-timing own-clock-slew own-grid-current
+
+own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad
+
+# SCAN SHIFT
+# Each chain's length comes from the layout's DEF; the netlist must shift a pattern through it in exactly as many
+# cycles of the 25 MHz scan clock.
+own-scan:
+	@mkdir -p $(OWN_DIR)/scan
+	python3 scripts/scan_chains.py $(OWN_DEF) --order $(OWN_DIR)/scan/chains.txt --plusargs $(OWN_DIR)/scan/chains.plusargs \
+	  > $(OWN_DIR)/scan/scan.log 2>&1 \
+	  && $(GATE_SIM) $(OWN_NETLIST) tb/gate/scan_shift_tb.sv $(SIM_TOP_FLAG) scan_shift_tb $(SIM_SEED_FLAG) 1 \
+	  $$(cat $(OWN_DIR)/scan/chains.plusargs) >> $(OWN_DIR)/scan/scan.log 2>&1 || true
+	@grep '^scan' $(OWN_DIR)/scan/scan.log || true
+	@$(call own_record,own_scan_chains,$(OWN_DIR)/scan/scan.log,$$(grep -m1 '^FAIL\|^FIGURE' $(OWN_DIR)/scan/scan.log | sed 's/^FIGURE scan_chain_lengths/shifted in/') against the layout's $$(sed 's/.*=//' $(OWN_DIR)/scan/chains.plusargs | tr '\n' ' ')registers; see $(OWN_DIR)/scan/scan.log)
+
+# The second register of chain 0 takes its scan data from the first one's source, so the netlist's chain is one
+# register shorter than the DEF says.
+own-scan-bad: own-scan
+	@mkdir -p $(OWN_DIR)/scan_bad
+	python3 scripts/netlist_fault.py $(OWN_NETLIST) $(OWN_DIR)/scan_bad/netlist.v --pin SCD \
+	  --instance '$(shell sed -n 3p $(OWN_DIR)/scan/chains.txt | awk '{print $$2}')' \
+	  --net-of '$(shell sed -n 2p $(OWN_DIR)/scan/chains.txt | awk '{print $$2}')'
+	$(GATE_SIM) $(OWN_DIR)/scan_bad/netlist.v tb/gate/scan_shift_tb.sv $(SIM_TOP_FLAG) scan_shift_tb $(SIM_SEED_FLAG) 1 \
+	  $$(cat $(OWN_DIR)/scan/chains.plusargs) > $(OWN_DIR)/scan_bad/scan.log 2>&1 || true
+	@grep '^scan shift: chain 0' $(OWN_DIR)/scan_bad/scan.log
+	@test "$$(tail -n 1 $(OWN_DIR)/scan_bad/scan.log)" = "BENCH FAIL" \
+	  || { echo "own-scan-bad: the shortened chain passed"; exit 1; }
+	@echo "own-scan-bad: the shortened chain fails as it must"
+
+# UNKNOWN OUTPUTS AFTER RESET
+own-reset-x:
+	@mkdir -p $(OWN_DIR)/reset_x
+	$(GATE_SIM) $(OWN_NETLIST) tb/gate/reset_x_tb.sv $(SIM_TOP_FLAG) reset_x_tb $(SIM_SEED_FLAG) 1 \
+	  > $(OWN_DIR)/reset_x/reset_x.log 2>&1 || true
+	@grep '^reset x' $(OWN_DIR)/reset_x/reset_x.log | head -20 || true
+	@$(call own_record,own_reset_unknown,$(OWN_DIR)/reset_x/reset_x.log,$$(grep -m1 'samples of the control outputs' $(OWN_DIR)/reset_x/reset_x.log | cut -d: -f2-) after the chip reset; see $(OWN_DIR)/reset_x/reset_x.log)
+
+# The register behind bist_done loses its reset, so the output stays unknown after the chip reset.
+own-reset-x-bad:
+	@mkdir -p $(OWN_DIR)/reset_x_bad
+	python3 scripts/netlist_fault.py $(OWN_NETLIST) $(OWN_DIR)/reset_x_bad/netlist.v --instance 'u_bist.done_q*' \
+	  --pin RESET_B --net "1'b1"
+	$(GATE_SIM) $(OWN_DIR)/reset_x_bad/netlist.v tb/gate/reset_x_tb.sv $(SIM_TOP_FLAG) reset_x_tb $(SIM_SEED_FLAG) 1 \
+	  > $(OWN_DIR)/reset_x_bad/reset_x.log 2>&1 || true
+	@grep -m 3 '^reset x' $(OWN_DIR)/reset_x_bad/reset_x.log
+	@test "$$(tail -n 1 $(OWN_DIR)/reset_x_bad/reset_x.log)" = "BENCH FAIL" && grep -q 'bist_done is unknown' $(OWN_DIR)/reset_x_bad/reset_x.log \
+	  || { echo "own-reset-x-bad: the unreset bist_done passed"; exit 1; }
+	@echo "own-reset-x-bad: the unreset bist_done fails as it must"
+
+# MEMORY BIST
+# The clean run, then one A_DOUT bit of each two-port macro stuck at 0 and at 1, which must fail that macro alone.
+own-bist:
+	@mkdir -p $(OWN_DIR)/bist
+	$(GATE_SIM) $(OWN_NETLIST) tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 \
+	  > $(OWN_DIR)/bist/bist.log 2>&1 || true
+	@grep '^bist' $(OWN_DIR)/bist/bist.log || true
+	@$(call own_record,own_bist,$(OWN_DIR)/bist/bist.log,$$(grep -c '^bist: .*expected' $(OWN_DIR)/bist/bist.log) of 13 runs wrong and the clean run took $$(grep -m1 '^FIGURE' $(OWN_DIR)/bist/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/bist/bist.log)
+
+# A capture register of coef0 has its data pin tied low, so the clean run must report coef0.
+own-bist-bad:
+	@mkdir -p $(OWN_DIR)/bist_bad
+	python3 scripts/netlist_fault.py $(OWN_NETLIST) $(OWN_DIR)/bist_bad/netlist.v \
+	  --instance 'u_engine.u_coef0.rd_data[5]*' --pin D --net "1'b0"
+	$(GATE_SIM) $(OWN_DIR)/bist_bad/netlist.v tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 +runs=clean \
+	  > $(OWN_DIR)/bist_bad/bist.log 2>&1 || true
+	@grep '^bist' $(OWN_DIR)/bist_bad/bist.log
+	@test "$$(tail -n 1 $(OWN_DIR)/bist_bad/bist.log)" = "BENCH FAIL" && grep -q 'BIST_RESULT 00000001' $(OWN_DIR)/bist_bad/bist.log \
+	  || { echo "own-bist-bad: the stuck capture register passed"; exit 1; }
+	@echo "own-bist-bad: the stuck capture register fails coef0 as it must"
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics from their sign-off runs, every mode at the slow and fast corners.
+own-flat-timing:
+	@mkdir -p $(OWN_DIR)/flat
+	FLAT_LOG_DIR=$(OWN_DIR)/flat FLAT_CHIP_NETLIST=$(CHIP_SIGNOFF)/layout/final.v FLAT_CORE_NETLIST=$(CORE_SIGNOFF)/layout/final.v \
+	  FLAT_CHIP_SPEF_DIR=$(CHIP_SIGNOFF)/parasitics FLAT_CORE_SPEF_DIR=$(CORE_SIGNOFF)/parasitics \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/flat.log 2>&1 || true
+	@grep -A 8 '^mode ' $(OWN_DIR)/flat/flat.log || true
+	@$(call own_record,own_flat_timing,$(OWN_DIR)/flat/flat.log,$$(tail -n 1 $(OWN_DIR)/flat/flat.log | sed 's/^FAIL [^:]*: //'))
+
+# CLOCK SLEW
+# N/A while no SDC sets set_max_transition -clock_path; with such a limit, the flat sessions' slews are judged.
+own-clock-slew:
+	@mkdir -p $(OWN_DIR)/flat
+	python3 scripts/clock_slew.py $(SLEW_SDCS) --logs $(OWN_DIR)/flat > $(OWN_DIR)/clock_slew.log 2>&1 || true
+	@$(call own_record,own_clock_slew,$(OWN_DIR)/clock_slew.log,$$(tail -n 1 $(OWN_DIR)/clock_slew.log | sed 's/^FAIL [^:]*: //'))
+
+own-clock-slew-bad:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/clock_slew.py tests/cases/clock_slew/limit.sdc --logs tests/cases/clock_slew \
+	  > $(OWN_DIR)/clock_slew_bad.log 2>&1 || true
+	@tail -n 1 $(OWN_DIR)/clock_slew_bad.log
+	@grep -q '^FAIL clock slew: 0.372 ns' $(OWN_DIR)/clock_slew_bad.log \
+	  || { echo "own-clock-slew-bad: the slew over the case's limit passed"; exit 1; }
+
+# CORE UTILIZATION
+own-utilization:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/core_utilization.py $(OWN_DEF) > $(OWN_DIR)/utilization.log 2>&1 || true
+	@head -n 1 $(OWN_DIR)/utilization.log
+	@$(call own_record,own_core_utilization,$(OWN_DIR)/utilization.log,$$(tail -n 1 $(OWN_DIR)/utilization.log | sed 's/^FAIL [^:]*: //') in $(OWN_DEF))
+
+# GRID CURRENT DENSITY
+# The segment currents of sign-off's IR-drop runs against the technology LEF's DC limits, at both levels.
+own-grid-current: own-grid-current-core own-grid-current-chip
+
+own-grid-current-core:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/grid_current_density.py $(OWN_DEF) $(CORE_SIGNOFF)/ir > $(OWN_DIR)/grid_core.log 2>&1 || true
+	@grep -v '^FIGURE' $(OWN_DIR)/grid_core.log | head -n -1 || true
+	@$(call own_record,own_grid_current_core,$(OWN_DIR)/grid_core.log,$$(tail -n 1 $(OWN_DIR)/grid_core.log | sed 's/^FAIL [^:]*: //'))
+
+own-grid-current-chip:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/grid_current_density.py $(CHIP_DEF) $(CHIP_SIGNOFF)/ir $(if $(CORE_LEF),--lef $(CORE_LEF)) \
+	  > $(OWN_DIR)/grid_chip.log 2>&1 || true
+	@grep -v '^FIGURE' $(OWN_DIR)/grid_chip.log | head -n -1 || true
+	@$(call own_record,own_grid_current_chip,$(OWN_DIR)/grid_chip.log,$$(tail -n 1 $(OWN_DIR)/grid_chip.log | sed 's/^FAIL [^:]*: //'))
+
+own-grid-current-bad:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/grid_current_density.py tests/cases/grid_overcurrent/grid.def tests/cases/grid_overcurrent \
+	  > $(OWN_DIR)/grid_bad.log 2>&1 || true
+	@tail -n 1 $(OWN_DIR)/grid_bad.log
+	@grep -q '^FAIL grid current density: VDD Metal1 at 136%' $(OWN_DIR)/grid_bad.log \
+	  || { echo "own-grid-current-bad: the overloaded rail passed"; exit 1; }
