@@ -39,7 +39,11 @@ GATE_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                  $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
-GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS)
+# OWN_TOP = munia_chip runs the benches on the chip's netlist, whose OWN_NETLIST then names the core's netlist too.
+OWN_TOP       ?= munia_core
+TOP_MODELS     = $(if $(filter munia_chip,$(OWN_TOP)),+define+DUT_MODULE=munia_chip +define+CORE=dut.u_core \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v)
+GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS) $(TOP_MODELS)
 SLEW_SDCS     := constraints/munia_core.sdc constraints/munia_chip.sdc
 CORE_SIGNOFF  := $(SIGNOFF_OUT)/munia_core
 CHIP_SIGNOFF  := $(SIGNOFF_OUT)/munia_chip
@@ -144,12 +148,12 @@ own-flat-timing:
 # N/A while no SDC sets set_max_transition -clock_path; with such a limit, the flat sessions' slews are judged.
 own-clock-slew:
 	@mkdir -p $(OWN_DIR)/flat
-	python3 scripts/clock_slew.py $(SLEW_SDCS) --logs $(OWN_DIR)/flat > $(OWN_DIR)/clock_slew.log 2>&1 || true
+	python3 scripts/clock_slew.py $(SLEW_SDCS) --sessions $(wildcard $(OWN_DIR)/flat/*.*.log) > $(OWN_DIR)/clock_slew.log 2>&1 || true
 	@$(call own_record,own_clock_slew,$(OWN_DIR)/clock_slew.log,$$(tail -n 1 $(OWN_DIR)/clock_slew.log | sed 's/^FAIL [^:]*: //'))
 
 own-clock-slew-bad:
 	@mkdir -p $(OWN_DIR)
-	python3 scripts/clock_slew.py tests/cases/clock_slew/limit.sdc --logs tests/cases/clock_slew \
+	python3 scripts/clock_slew.py tests/cases/clock_slew/limit.sdc --sessions tests/cases/clock_slew/sessions.txt \
 	  > $(OWN_DIR)/clock_slew_bad.log 2>&1 || true
 	@tail -n 1 $(OWN_DIR)/clock_slew_bad.log
 	@grep -q '^FAIL clock slew: 0.372 ns' $(OWN_DIR)/clock_slew_bad.log \

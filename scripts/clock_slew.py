@@ -1,6 +1,4 @@
 import argparse
-import glob
-import os
 import re
 import sys
 
@@ -24,7 +22,7 @@ def clock_path_limits(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc", nargs="+")
-    parser.add_argument("--logs", required=True, help="folder of the flat timing sessions")
+    parser.add_argument("--sessions", nargs="*", default=[], help="logs of the flat timing sessions")
     args = parser.parse_args()
 
     limits = []
@@ -42,14 +40,14 @@ def main():
     # The tightest limit holds for every clock.
     limit = min(limits)
     found = []
-    for log in sorted(glob.glob(os.path.join(args.logs, "*.log"))):
+    for log in args.sessions:
         with open(log) as lines:
             for line in lines:
                 if line.startswith("flat clock slew "):
                     mode, corner, slew, pin = line.split()[3:7]
                     found.append((float(slew), mode, corner, pin))
     if len(found) != SESSIONS:
-        print(f"FAIL clock slew: {len(found)} of {SESSIONS} flat timing sessions in {args.logs} gave a clock slew")
+        print(f"FAIL clock slew: {len(found)} of {SESSIONS} flat timing sessions gave a clock slew")
         return 1
     for slew, mode, corner, pin in sorted(found, reverse=True):
         print(f"{mode} {corner}: {slew:.3f} ns at {pin}")

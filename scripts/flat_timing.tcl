@@ -20,7 +20,11 @@ set core_sdc [setting FLAT_CORE_SDC constraints/munia_core.sdc]
 set without_spef [setting FLAT_WITHOUT_SPEF {}]  ;# chip, core or both: a trial on levels without parasitics, never a pass
 
 # DRIVER
+# Session logs of an earlier run are removed first, so that nothing reads them as this run's.
 if {[setting FLAT_MODE ""] eq ""} {
+  set log_dir [setting FLAT_LOG_DIR build/own/flat]
+  file mkdir $log_dir
+  file delete {*}[glob -nocomplain $log_dir/*.*.log]
   set missing {}
   foreach file [list $chip_netlist $core_netlist $chip_sdc $core_sdc] {
     if {![file exists $file]} {
@@ -40,8 +44,6 @@ if {[setting FLAT_MODE ""] eq ""} {
     exit 1
   }
 
-  set log_dir [setting FLAT_LOG_DIR build/own/flat]
-  file mkdir $log_dir
   set problems {}
   set worst_setup {}
   set worst_hold {}
