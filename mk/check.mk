@@ -120,7 +120,7 @@ own-bist:
 	$(GATE_SIM) $(OWN_NETLIST) tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 \
 	  > $(OWN_DIR)/bist/bist.log 2>&1 || true
 	@grep '^bist' $(OWN_DIR)/bist/bist.log || true
-	@$(call own_record,own_bist,$(OWN_DIR)/bist/bist.log,$$(grep -c '^bist: .*expected' $(OWN_DIR)/bist/bist.log) of 13 runs wrong and the clean run took $$(grep -m1 '^FIGURE' $(OWN_DIR)/bist/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/bist/bist.log)
+	@$(call own_record,own_bist,$(OWN_DIR)/bist/bist.log,$$(grep -m1 '^FIGURE bist_runs_wrong' $(OWN_DIR)/bist/bist.log | cut -d' ' -f3) of 13 runs wrong and the clean run took $$(grep -m1 '^FIGURE bist_cycles' $(OWN_DIR)/bist/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/bist/bist.log)
 
 # A capture register of coef0 has its data pin tied low, so the clean run must report coef0.
 own-bist-bad:

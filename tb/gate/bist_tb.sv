@@ -124,6 +124,7 @@ module bist_tb;
             end
         end
 
+        $display("FIGURE bist_runs_wrong %0d", misses);
         if (misses == 0) begin
             $display("BENCH PASS");
         end else begin
