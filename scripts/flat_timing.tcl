@@ -182,6 +182,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
+
 # CLOCK SLEW
 # The slowest transition at any leaf pin of the clock network: buffers, gates, muxes and the registers' clock pins.
 # The board side of the pads is left out, since the board's load sets it.
