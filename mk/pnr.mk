@@ -13,7 +13,7 @@ PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
                 $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
                 || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
 
-.PHONY: floorplan place route gds pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early pnr-ci
+.PHONY: floorplan place route gds route-image pnr-reports check-floorplan check-floorplan-bad layout-image pnr-early pnr-ci
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/6_place.odb
@@ -120,6 +120,11 @@ $(PNR_DIR)/reports/overflow.txt: scripts/overflow_map.py scripts/def_reader.py $
 layout-image: $(PNR_DIR)/6_place.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(PNR_DIR)/6_place.def IMAGE_PNG=$(PNR_DIR)/reports/layout.png IMAGE_RESOLUTION=2.5 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/image.log 2>&1
+
+# The routed core, small enough to keep under runs/.
+route-image: $(PNR_DIR)/final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/final.png IMAGE_RESOLUTION=3.5 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/image_final.log 2>&1
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/6_place.odb

@@ -5,3 +5,9 @@ pnr-03,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-03.tcl,plac
 pnr-04,munia_core,synthesis at 98841ef (23370 cells),runs/trials/pnr-04.tcl,place,1.16,0.00,-0.66,26,48,12,not routed,2238.7 x 1084.9,51.9,1259421,36.5,33.5
 pnr-05,munia_core,synthesis at 98841ef (23370 cells),flow/settings.tcl,place,1.19,0.00,-0.62,3,4,0,not routed,2258.9 x 1084.9,51.4,1258969,36.1,33.0
 pnr-06,munia_core,synthesis at f58b1d3 (23428 cells),flow/settings.tcl,place,1.14,0.00,-0.63,0,0,0,not routed,2258.9 x 1084.9,51.4,1259777,36.0,32.2
+pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,place,1.15,0.00,-0.67,0,0,0,not routed,2258.9 x 1084.9,51.0,1248781,34.4,33.9
+pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,cts,1.05,0.00,0.10,not routed,not routed,not routed,not routed,2258.9 x 1084.9,51.8,1268495,,
+pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,global_route,0.55,0.00,0.10,1,1,0,not routed,2258.9 x 1084.9,51.9,1270984,,
+pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,route,1.10,0.00,-0.04,1,1,0,0,2258.9 x 1084.9,51.9,1270984,,
+pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,eco,1.10,0.00,0.08,1,1,0,0,2258.9 x 1084.9,51.9,1271382,,
+pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,signoff,1.16,0.00,0.07,1,1,0,0,2258.9 x 1084.9,51.9,1271382,,
