@@ -7,7 +7,8 @@ CHIP_SYNTH_SCRIPT := tools/synth_chip.tcl
 CHIP_SYNTH_RUN     = $(SYNTH) $(CHIP_SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
 
 # PLACE AND ROUTE
-PNR := laypnr
+PNR       := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # SIMULATION
 SIM           := poppy
