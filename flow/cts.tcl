@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr {*}$cts_tool_options
 report_cts -out_file $reports/7_cts_tree.rpt
 
 # MACROS ON THE REGISTER TREE

@@ -141,7 +141,6 @@ set place_density 0.62
 
 # CLOCK TREE
 set cts_cluster_size 8             ;# the kit's fanout limit holds on clock nets too
-set cts_max_skew 0.1
 set cts_ndr half
 set macro_clock_levels 2           ;# tree levels between a macro's own buffer and its capture registers' leaves
 set macro_clock_buffer sg13g2_buf_8
@@ -161,6 +160,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO ON THE ROUTED DATABASE
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+
+# ROUTER HOOKS
+# Options that only the router in use takes stand in a file of its own; without it the stages run on plain commands.
+set cts_tool_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 # TRIALS
 # A file named by PNR_OVERRIDES may change any of these for one run; runs/ says which a run used.

@@ -8,7 +8,7 @@ PNR_LANES    ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' r
 PNR_COMMON   := flow/settings.tcl flow/read_libraries.tcl flow/load_timing.tcl
 PNR_OVERRIDES ?=
 PNR_ENV       = CORE_NETLIST=$(PNR_NETLIST) CORE_SDC=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) TIMING_MODE=flow \
-                PNR_LANES=$(PNR_LANES) PNR_OVERRIDES=$(PNR_OVERRIDES)
+                PNR_LANES=$(PNR_LANES) PNR_OVERRIDES=$(PNR_OVERRIDES) PNR_HOOKS=$(PNR_HOOKS)
 PNR_STEP      = @mkdir -p $(PNR_DIR)/logs; set -o pipefail; \
                 $(PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
                 || { tail -n 30 $(PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
@@ -38,7 +38,7 @@ $(PNR_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/clock_roots.tcl $(PNR_DI
 $(PNR_DIR)/6_place.odb: flow/place.tcl $(PNR_DIR)/5_scan_stitch.odb
 	$(PNR_STEP)
 
-$(PNR_DIR)/7_cts.odb: flow/cts.tcl flow/load_corners.tcl flow/stage_reports.tcl $(PNR_DIR)/6_place.odb
+$(PNR_DIR)/7_cts.odb: flow/cts.tcl flow/load_corners.tcl flow/stage_reports.tcl $(PNR_HOOKS) $(PNR_DIR)/6_place.odb
 	$(PNR_STEP)
 
 $(PNR_DIR)/8_global_route.odb: flow/global_route.tcl $(PNR_DIR)/7_cts.odb

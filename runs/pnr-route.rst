@@ -171,5 +171,5 @@ What failed or went unchecked
 - The record check fails until a run with ``--record`` has written the core's row of ``runs/signoff.csv``.
 - The kit's density rules were not run (``[decks] density`` is off), and there is no metal fill in the GDS.
 - The tree of ``clk`` came out with 0.24 ns of skew against the 0.1 ns limit that it was given. The tree builder
-  counts the excess as skew on purpose and reports it as passing (CTS-0912). The sign-off's clock checks pass
-  with it.
+  counts the excess as skew spent on purpose and lets it stand (``tools/README.rst`` has its message). The
+  sign-off's clock checks pass with it.
