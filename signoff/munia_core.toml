@@ -7,6 +7,20 @@ synth = "build/core/synth/munia_core.v"
 def = "build/core/pnr/final.def"
 gds = "build/core/pnr/final.gds"
 
+# PAD LIBRARIES
+# The bench tests the core where it stands, inside the chip's pad ring, so the pad cells need their Liberty here too.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # MODES
 [[mode]]
 name = "func"
