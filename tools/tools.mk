@@ -18,6 +18,8 @@ SIM_TOP_FLAG  := --top
 SIM_SEED_FLAG := --seed
 SIM_THREADS   ?= 4
 SIM_GATE_FLAGS = $(SIM_FLAGS) --timescale 1ns/1ps --threads $(SIM_THREADS)
+SIM_BENCH_FLAGS = $(SIM_FLAGS) --timescale 1ns/1ps -DFUNCTIONAL
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module munia_core
 
 # EQUIVALENCE
 EQUIV         := eqcheck
