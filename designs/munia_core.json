@@ -66,6 +66,10 @@
     "files": [
       "rtl/munia_chip.sv",
       "model/munia_model_pkg.sv",
+      "tb/afe_driver.sv",
+      "tb/framer_driver.sv",
+      "tb/spi_master.sv",
+      "tb/dd_receiver.sv",
       "tb/munia_tb.sv"
     ],
     "inc": [
@@ -75,7 +79,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=impulse",
+      "+test=resets",
+      "+test=reset_all +verilator+rand+reset+2",
+      "+test=reset_sweep",
+      "+test=fifo",
+      "+test=spi",
+      "+test=bist",
+      "+test=bist_slots",
+      "+test=random_start +verilator+rand+reset+2",
+      "+test=slip"
     ],
     "instance": "dut.u_core"
   },

@@ -48,3 +48,38 @@ engine-bench:
 	  || { grep -m 3 MISMATCH $(MODEL_BUILD)/engine_sim.log; exit 1; }
 	grep -qx 'BENCH PASS' $(MODEL_BUILD)/engine_sim.log
 	@echo "engine bench: seeds $(ENGINE_SEEDS) and the simulator pass, the wrong sample is caught"
+
+# TOP-LEVEL BENCH
+# Every run of tb/bench.json in Verilator, built as sign-off builds it, and in the simulator, where the random-start
+# runs draw the core's state. +bad_reference gives the model one wrong sample, which the bench must report.
+BENCH_BUILD   := $(BUILD)/bench
+BENCH_MODELS  := tb/kit_cells.sv $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+BENCH_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SOURCES  = $(BENCH_MODELS) $(BENCH_RTL) -f tb/munia_tb.f
+VERILATOR_TOP  = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                 -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+                 -j $(VERILATOR_JOBS)
+BENCH_VERILATED := $(BENCH_BUILD)/verilator/vbench
+
+.PHONY: bench bench-verilator bench-sim
+
+bench: bench-verilator bench-sim
+
+bench-verilator:
+	@mkdir -p $(BENCH_BUILD)
+	$(VERILATOR_TOP) --top munia_tb -Mdir $(BENCH_BUILD)/verilator -o vbench $(BENCH_SOURCES) \
+	  > $(BENCH_BUILD)/verilator_build.log 2>&1
+	tb/bench_runs.sh $(BENCH_BUILD)/verilator_runs "" -- $(BENCH_VERILATED) +verilator+seed+1
+	! $(BENCH_VERILATED) +verilator+seed+1 +test=workload +bad_reference=70 +period_ns=7.142 \
+	  > $(BENCH_BUILD)/bad_reference.log 2>&1
+	grep -q '^BENCH FAIL' $(BENCH_BUILD)/bad_reference.log
+	@echo "top-level bench: every run passes in Verilator, and a wrong reference sample is caught"
+
+bench-sim:
+	tb/bench_runs.sh $(BENCH_BUILD)/sim_runs "$(call SIM_RANDOM_START,1)" -- \
+	  $(SIM_RUN) $(SIM_BENCH_FLAGS) $(BENCH_SOURCES) $(SIM_TOP_FLAG) munia_tb $(SIM_SEED_FLAG) 1
+	@echo "top-level bench: every run passes in the simulator"
