@@ -70,6 +70,12 @@ if {!$test} {
     # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
     set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [get_ports {scan_in[*]}]
     set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
+    # A chain may begin in an interface clock's domain inside the core, where scan_en holds its first flop to its
+    # functional input outside test mode. One core cycle bounds that crossing, as inside the core.
+    set interface_clocks [get_clocks {afe_clk fr_clk spi_sclk}]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports {scan_in[*]}] -to $interface_clocks
+    # The flop that receives it is not loaded from scan_in outside test mode, so there is no hold relation.
+    set_false_path -hold -from [get_ports {scan_in[*]}] -to $interface_clocks
 } else {
     # TESTER
     # In shift and capture the tester drives and strobes every pin on clk, with a quarter period each way.

@@ -26,7 +26,8 @@ chip-early: $(CHIP_SYNTH_NETLIST)
 # PNR comes from the tools include. The ring-only layout is the chip netlist without u_core.
 KIT           := $(PDK_ROOT)/ihp-sg13g2
 KIT_KLAYOUT   := $(KIT)/libs.tech/klayout
-CHIP_THREADS  ?= 3
+PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_THREADS  ?= 4
 EDGE_PAD_GAP  ?= 5
 CORE_WIDTH    ?= 2269.4                 # core partition of run pnr-06, for the ring alone
 RING_DIR      := $(CHIP_DIR)/ring_gap$(EDGE_PAD_GAP)
@@ -37,29 +38,24 @@ RING_DRC_OPTIONS ?= --no_density
 chip-ring: $(RING_DIR)/munia_chip.def
 chip-ring-gds: $(RING_DIR)/munia_chip.gds
 
-$(CHIP_DIR)/bondpad_70x70.gds $(CHIP_DIR)/bondpad_70x70.lef &: flow/chip/bondpad.py
-	mkdir -p $(CHIP_DIR)
-	KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $< \
-	    -rd gds=$(CHIP_DIR)/bondpad_70x70.gds -rd lef=$(CHIP_DIR)/bondpad_70x70.lef
-
 $(CHIP_DIR)/ring.v: rtl/munia_chip.sv
 	mkdir -p $(CHIP_DIR)
 	yosys -q -l $(CHIP_DIR)/ring_netlist.log -p "read_verilog -lib -specify $(KIT)/libs.ref/sg13g2_io/verilog/sg13g2_io.v; \
 	    read_verilog -sv $<; delete munia_chip/u_core; hierarchy -check -top munia_chip; write_verilog -noattr $@"
 
-$(RING_DIR)/munia_chip.def: flow/chip/ring_only.tcl flow/chip/ring.tcl doc/pad_order.rst $(CHIP_DIR)/ring.v $(CHIP_DIR)/bondpad_70x70.lef
+$(RING_DIR)/munia_chip.def: flow/chip/ring_only.tcl flow/chip/ring.tcl flow/chip/settings.tcl doc/pad_order.rst $(CHIP_DIR)/ring.v
 	test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
 	mkdir -p $(RING_DIR)
-	CHIP_NETLIST=$(CHIP_DIR)/ring.v BONDPAD_LEF=$(CHIP_DIR)/bondpad_70x70.lef PAD_ORDER=doc/pad_order.rst \
+	CHIP_NETLIST=$(CHIP_DIR)/ring.v PAD_ORDER=doc/pad_order.rst \
 	EDGE_PAD_GAP=$(EDGE_PAD_GAP) CORE_WIDTH=$(CORE_WIDTH) CHIP_DEF=$@ \
 	    $(PNR) -threads $(CHIP_THREADS) -exit flow/chip/ring_only.tcl > $(RING_DIR)/ring.log 2>&1 || { tail -20 $(RING_DIR)/ring.log; exit 1; }
 	grep "^die" $(RING_DIR)/ring.log
 
 # The kit's seal-ring script takes the die's height as its width and its width as its height.
-$(RING_DIR)/munia_chip.gds: $(RING_DIR)/munia_chip.def flow/chip/def2gds.py $(CHIP_DIR)/bondpad_70x70.gds
+$(RING_DIR)/munia_chip.gds: $(RING_DIR)/munia_chip.def flow/chip/def2gds.py
 	klayout -zz -r flow/chip/def2gds.py -rd design=$< -rd map=$(KIT_KLAYOUT)/tech/sg13g2.map \
-	    -rd lefs="$(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(CHIP_DIR)/bondpad_70x70.lef" \
-	    -rd cells="$(KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(CHIP_DIR)/bondpad_70x70.gds" \
+	    -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef" \
+	    -rd cells="$(KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds" \
 	    -rd out=$(RING_DIR)/ring_unsealed.gds
 	read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $<) && \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
@@ -73,17 +69,81 @@ chip-ring-drc: $(RING_DIR)/munia_chip.gds
 	python3 flow/chip/drc_summary.py $(RING_DIR)/drc > $(RING_DIR)/drc_summary.txt; status=$$?; \
 	    cat $(RING_DIR)/drc_summary.txt; exit $$status
 
-# CHIP FLOORPLAN
-# The full chip takes the core partition's abstract (CORE_LEF) and the chip netlist with u_core (CHIP_NETLIST).
-CHIP_FLOORPLAN_DIR := $(CHIP_DIR)/floorplan
+# CHIP LAYOUT
+# Each stage reads the database of the one before and writes its own, with a DEF beside it. The core partition
+# comes in as its abstract (CORE_LEF) and its routed layout (CORE_GDS).
+CHIP_PNR_DIR ?= $(CHIP_DIR)/pnr
+CORE_LEF     ?= $(BUILD)/core/views/munia_core.lef
+CORE_GDS     ?= $(BUILD)/core/pnr/final.gds
+CHIP_COMMON  := flow/chip/settings.tcl
+CHIP_PNR_ENV  = CHIP_NETLIST=$(abspath $(CHIP_SYNTH_NETLIST)) CORE_LEF=$(abspath $(CORE_LEF)) \
+                PAD_ORDER=doc/pad_order.rst EDGE_PAD_GAP=$(EDGE_PAD_GAP) CHIP_RESULTS=$(CHIP_PNR_DIR)
+CHIP_STEP     = @mkdir -p $(CHIP_PNR_DIR)/logs; set -o pipefail; \
+                $(CHIP_PNR_ENV) $(PNR) -threads $(CHIP_THREADS) -exit $< > $(CHIP_PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
+                || { tail -n 30 $(CHIP_PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
 
-chip-floorplan: flow/chip/chip.tcl flow/chip/ring.tcl flow/chip/power.tcl doc/pad_order.rst $(CHIP_DIR)/bondpad_70x70.lef
-	test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
-	test -f "$(CORE_LEF)" || { echo "CORE_LEF must name the core partition's abstract"; exit 1; }
-	test -f "$(CHIP_NETLIST)" || { echo "CHIP_NETLIST must name the chip netlist"; exit 1; }
-	mkdir -p $(CHIP_FLOORPLAN_DIR)
-	CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CORE_LEF=$(abspath $(CORE_LEF)) BONDPAD_LEF=$(CHIP_DIR)/bondpad_70x70.lef \
-	PAD_ORDER=doc/pad_order.rst EDGE_PAD_GAP=$(EDGE_PAD_GAP) CHIP_DEF=$(CHIP_FLOORPLAN_DIR)/munia_chip.def \
-	    $(PNR) -threads $(CHIP_THREADS) -exit flow/chip/chip.tcl > $(CHIP_FLOORPLAN_DIR)/floorplan.log 2>&1 \
-	    || { tail -20 $(CHIP_FLOORPLAN_DIR)/floorplan.log; exit 1; }
-	grep "^die\|^power ring" $(CHIP_FLOORPLAN_DIR)/floorplan.log
+.PHONY: chip-floorplan chip-power chip-diodes chip-route chip-final
+
+chip-floorplan: $(CHIP_PNR_DIR)/1_floorplan.odb
+chip-power: $(CHIP_PNR_DIR)/2_power.odb
+chip-diodes: $(CHIP_PNR_DIR)/3_diodes.odb
+chip-route: $(CHIP_PNR_DIR)/4_route.odb
+chip-final: $(CHIP_PNR_DIR)/final.odb
+
+$(CHIP_PNR_DIR)/1_floorplan.odb: flow/chip/floorplan.tcl flow/chip/ring.tcl $(CHIP_COMMON) doc/pad_order.rst \
+    $(CHIP_SYNTH_NETLIST) $(CORE_LEF)
+	$(CHIP_STEP)
+	@grep "^die\|^core partition" $(CHIP_PNR_DIR)/logs/1_floorplan.log
+
+$(CHIP_PNR_DIR)/2_power.odb: flow/chip/power.tcl $(CHIP_PNR_DIR)/1_floorplan.odb
+	$(CHIP_STEP)
+
+$(CHIP_PNR_DIR)/3_diodes.odb: flow/chip/diodes.tcl $(CHIP_PNR_DIR)/2_power.odb
+	$(CHIP_STEP)
+
+$(CHIP_PNR_DIR)/4_route.odb: flow/chip/route.tcl $(CHIP_PNR_DIR)/3_diodes.odb
+	$(CHIP_STEP)
+
+$(CHIP_PNR_DIR)/final.odb: flow/chip/final.tcl $(CHIP_PNR_DIR)/4_route.odb
+	$(CHIP_STEP)
+
+# CHIP GDS
+# The router's DEF streamed with the kit's pad and cell layouts and the core partition's own GDS, then the kit's seal
+# ring and our fill in the top cell.
+CHIP_LEFS  = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+             $(PLATFORM)/lef/bondpad_70x70.lef $(abspath $(CORE_LEF))
+CHIP_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds
+
+.PHONY: chip-gds
+chip-gds: $(CHIP_PNR_DIR)/final.gds
+
+$(CHIP_PNR_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb $(CORE_GDS)
+	klayout -zz -r flow/chip/def2gds.py -rd design=$(CHIP_PNR_DIR)/final.def -rd map=$(KIT_KLAYOUT)/tech/sg13g2.map \
+	    -rd lefs="$(CHIP_LEFS)" -rd cells="$(CHIP_CELLS)" -rd blocks=$(abspath $(CORE_GDS)) -rd out=$@ \
+	    > $(CHIP_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(CHIP_PNR_DIR)/logs/gds.log; exit 1; }
+	@tail -n 1 $(CHIP_PNR_DIR)/logs/gds.log
+
+# The kit's seal-ring script takes the die's height as its width and its width as its height.
+$(CHIP_PNR_DIR)/final_sealed.gds: $(CHIP_PNR_DIR)/final_unsealed.gds
+	read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(CHIP_PNR_DIR)/final.def) && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ > $(CHIP_PNR_DIR)/logs/sealring.log 2>&1 \
+	    || { tail -n 20 $(CHIP_PNR_DIR)/logs/sealring.log; exit 1; }
+
+$(CHIP_PNR_DIR)/final.gds: flow/chip/fill.py $(CHIP_PNR_DIR)/final_sealed.gds
+	klayout -zz -r flow/chip/fill.py -rd input=$(CHIP_PNR_DIR)/final_sealed.gds -rd output=$@ \
+	    > $(CHIP_PNR_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(CHIP_PNR_DIR)/logs/fill.log; exit 1; }
+	@grep "^fill:" $(CHIP_PNR_DIR)/logs/fill.log
+
+# CHIP SIGN-OFF
+# The bond pad's own timing and simulation views, which the kit does not ship.
+CHIP_VIEWS := $(CHIP_DIR)/views
+
+.PHONY: chip-views chip-signoff
+chip-views: $(CHIP_VIEWS)/bondpad_70x70.v
+
+$(CHIP_VIEWS)/bondpad_70x70.v: flow/chip/bondpad_views.py
+	python3 $< $(CHIP_VIEWS)
+
+chip-signoff: $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70.v $(CHIP_SYNTH_NETLIST)
+	signoff run signoff/munia_chip.toml -j $(CHIP_THREADS) --out $(BUILD)/signoff/munia_chip

@@ -1,6 +1,7 @@
 import klayout.db as db
 
-# Arguments come from klayout -rd: design (the DEF), lefs, cells (GDS files), map, out.
+# Arguments come from klayout -rd: design (the DEF), lefs, cells (GDS files), map, out, and optionally blocks (GDS
+# files of hardened blocks, each with its top cell named as the block's LEF macro).
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs.split()
@@ -15,6 +16,19 @@ config.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(design, options)
 top = layout.top_cell()
+
+# A hardened block is left empty by the DEF reader and filled from its own GDS. Cells that the block shares with
+# the kit's libraries keep the copy already read, so every kit cell stays under its own name.
+try:
+    block_files = blocks.split()
+except NameError:
+    block_files = []
+for path in block_files:
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(path, block_options)
+if len(layout.top_cells()) != 1:
+    raise SystemExit("more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))
 
 empty = []
 for index in top.each_child_cell():

@@ -29,5 +29,6 @@ add_global_connection -net VDD -inst_pattern {^u_core$} -pin_pattern {^VDD$} -po
 add_global_connection -net VSS -inst_pattern {^u_core$} -pin_pattern {^VSS$} -ground
 global_connect
 
-source [file join [file dirname [info script]] power.tcl]
-write_def $::env(CHIP_DEF)
+file mkdir $results
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

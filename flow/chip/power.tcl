@@ -1,17 +1,20 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_db $results/1_floorplan.odb
+
 # CORE POWER RING
 # The ring lies in the gap between the pads and the core: TopMetal2 on the north and south sides, TopMetal1 on
 # the east and west. VSS is the inner wire and VDD the outer one.
-set ring_width 10
-set ring_spacing 5
-set ring_core_offset 4
+set ring_width $power_ring_width
+set ring_core_offset $power_ring_offset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name chip -voltage_domains CORE -starts_with GROUND
-add_pdn_ring -grid chip -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
+add_pdn_ring -grid chip -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $power_ring_spacing \
     -core_offsets $ring_core_offset
 
 # STRAPS OVER THE CORE
 # The core brings its supplies out on vertical TopMetal1 straps. TopMetal2 straps cross them and end on the ring.
-add_pdn_stripe -grid chip -layer TopMetal2 -width 10 -spacing 5 -pitch 100 -offset 50 -extend_to_core_ring
+add_pdn_stripe -grid chip -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid chip -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -macro -name core_partition -instances u_core -grid_over_boundary
@@ -34,7 +37,7 @@ proc supply_strap {net layer box} {
 }
 
 set inner [expr {$ring_core_offset}]
-set outer [expr {$ring_core_offset + $ring_width + $ring_spacing}]
+set outer [expr {$ring_core_offset + $ring_width + $power_ring_spacing}]
 set core_box [[ord::get_db_block] getCoreArea]
 set core_side(west) [ord::dbu_to_microns [$core_box xMin]]
 set core_side(south) [ord::dbu_to_microns [$core_box yMin]]
@@ -150,3 +153,6 @@ foreach net {VDD VSS} {
     }
 }
 puts "power ring: $removed cuts inside pads removed"
+
+write_db $results/2_power.odb
+write_def $results/2_power.def

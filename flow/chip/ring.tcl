@@ -1,9 +1,13 @@
+source [file join [file dirname [info script]] settings.tcl]
+
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $::env(BONDPAD_LEF)
+# The technology, the cells and the bond pad are the flow platform's, as the core partition and the sign-off read
+# them. The pads come from the kit's own library, which also defines the corner site of the ring's rows.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
 if {[info exists ::env(CORE_LEF)]} {
     read_lef $::env(CORE_LEF)
 }
@@ -70,15 +74,10 @@ foreach {edge count} {north 22 east 14 south 22 west 14} {
 
 # DIE AND CORE
 # The ring sets the height. East and west hold 14 pads with an I/O filler of EDGE_PAD_GAP between neighbours.
-set pad_width 80
-set corner 180
-set ring_offset 140
-set edge_gap $::env(EDGE_PAD_GAP)
 set die_height [expr {2 * ($ring_offset + $corner) + 14 * $pad_width + 13 * $edge_gap}]
 
 # The core partition's abstract sets the width where it is read, else CORE_WIDTH does. The width is rounded up to
 # a whole micron because the narrowest I/O filler is 1 um, so the north and south rows fill without a hole.
-set ring_gap 40
 set core_margin [expr {$ring_offset + $corner + $ring_gap}]
 set core_inst [[ord::get_db_block] findInst u_core]
 if {$core_inst ne "NULL"} {
@@ -145,3 +144,19 @@ connect_by_abutment
 # Bond pads sit outside each pad, over its 5 um to 75 um exit metal.
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 remove_io_rows
+
+# Signal ports stop on the bond pads' Metal5, the highest signal layer; the pad carries them up to its opening.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $metal5 {*}$rect
+        $bpin setPlacementStatus FIRM
+    }
+}
