@@ -101,7 +101,6 @@ dict for {name pins} $macro_pins {
     }
   }
   if {$best eq {}} {
-    # Every net at that height is full: take the one below, whose driver has room for one more load
     error "cts: no tree net with room above the capture registers of $name"
   }
   set parent [lindex $best 1]

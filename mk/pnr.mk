@@ -102,6 +102,17 @@ $(VIEWS_DIR)/munia_core_%.spef: $(PNR_DIR)/final.odb
 $(VIEWS_DIR)/munia_core.v: $(PNR_DIR)/final.odb
 	cp $(PNR_DIR)/final.v $@
 
+# SIGN-OFF OF THE CORE
+# The whole run takes about 25 minutes, most of it in the decks; the timing run is for turns between layouts.
+SIGNOFF_CORE_FLAGS ?=
+
+.PHONY: signoff-core signoff-core-timing
+signoff-core: $(PNR_DIR)/final.gds $(VIEW_FILES)
+	signoff run -j $(PNR_THREADS) signoff/munia_core.toml --out $(BUILD)/signoff/munia_core $(SIGNOFF_CORE_FLAGS)
+
+signoff-core-timing: $(PNR_DIR)/final.gds
+	signoff run -j $(PNR_THREADS) signoff/munia_core.toml --only slack,electrical --out $(BUILD)/signoff/munia_core_timing
+
 # REPORTS
 # Density per band from the placement, the global-route overflow of the street and of row B's gap, a picture.
 pnr-reports: $(PNR_DIR)/reports/bands.txt $(PNR_DIR)/reports/overflow.txt layout-image

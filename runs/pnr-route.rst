@@ -135,6 +135,11 @@ Sign-off
     SIGNOFF FAIL munia_core (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, power, ir,
     goals, record; not applicable: frozen, rebuilt, levels, faults
 
+A second whole run (``make signoff-core SIGNOFF_CORE_FLAGS=--record``) on the same layout, rebuilt from the
+floorplan to an identical DEF, ended ``SIGNOFF OPEN munia_core (not signed off): 22 passed; open: bench, coverage,
+mutants, gatesim, power, ir, goals``, with every miss on the pending list. It wrote the core's figures to
+``runs/signoff.csv``, against which the record check holds later runs.
+
 .. list-table::
    :header-rows: 1
 
@@ -168,7 +173,6 @@ What failed or went unchecked
   core inside the chip top, whose pad cells the core's configuration does not know. The power and the static drop
   of this grid are therefore not judged; the only figure is the placement estimate of the floorplan record
   (0.26%, without the workload's activity).
-- The record check fails until a run with ``--record`` has written the core's row of ``runs/signoff.csv``.
 - The kit's density rules were not run (``[decks] density`` is off), and there is no metal fill in the GDS.
 - The tree of ``clk`` came out with 0.24 ns of skew against the 0.1 ns limit that it was given. The tree builder
   counts the excess as skew spent on purpose and lets it stand (``tools/README.rst`` has its message). The
