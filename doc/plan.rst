@@ -733,11 +733,11 @@ Wrappers
 
 .. code-block:: systemverilog
 
-   module sram_2p_256x32 (input clk, test_mode,
+   module sram_2p_256x32 (input clk, rst_n, test_mode,    // rst_n serves the assertions only
                           input rd_en, input [7:0] rd_addr, output [31:0] rd_data,   // port A, capture register
                           input wr_en, input [7:0] wr_addr, input [31:0] wr_data, input [31:0] wr_mask,  // port B
                           input [15:0] bist_bus, output bist_fail);
-   module sram_1p_256x64 (input clk, test_mode, input en, we, input [7:0] addr,
+   module sram_1p_256x64 (input clk, rst_n, test_mode, input en, we, input [7:0] addr,
                           input [63:0] wr_data, wr_mask, output [63:0] rd_data, input [15:0] bist_bus, output bist_fail);
    module sram_1p_256x16 (... as sram_1p_256x64 with 16-bit data);
    module clock_mux (input clk0, clk1, sel, output clk_out);         // sel = 1 selects clk1

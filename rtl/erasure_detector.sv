@@ -115,6 +115,7 @@ module erasure_detector (
 
     sram_1p_256x16 u_erase (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .en        (mem_en_q),
         .we        (mem_we_q),

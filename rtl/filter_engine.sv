@@ -162,6 +162,7 @@ module filter_engine #(
 
     sram_2p_256x32 u_hist (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .rd_en     (pass_read),
         .rd_addr   ({1'b0, rd_addr}),
@@ -245,6 +246,7 @@ module filter_engine #(
     // COEFFICIENT MEMORIES
     sram_2p_256x32 u_coef0 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .rd_en     (coef_rd_en[0]),
         .rd_addr   ({1'b0, rd_addr}),
@@ -259,6 +261,7 @@ module filter_engine #(
 
     sram_2p_256x32 u_coef1 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .rd_en     (coef_rd_en[1]),
         .rd_addr   ({1'b0, rd_addr}),
@@ -273,6 +276,7 @@ module filter_engine #(
 
     sram_2p_256x32 u_coef2 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .rd_en     (coef_rd_en[2]),
         .rd_addr   ({1'b0, rd_addr}),
@@ -288,6 +292,7 @@ module filter_engine #(
     if (LANES > 3) begin : g_coef3
         sram_2p_256x32 u_coef3 (
             .clk       (clk),
+            .rst_n     (rst_n),
             .test_mode (test_mode),
             .rd_en     (coef_rd_en[3]),
             .rd_addr   ({1'b0, rd_addr}),

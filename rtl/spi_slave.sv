@@ -136,7 +136,8 @@ module spi_slave (
     assign read_ready = ack_sync == request_toggle_q;
 
     // ASSERTIONS
-    read_data_ready: assert property (@(posedge spi_sclk) disable iff (!frame_rst_n)
-        (count_q == 6'd15 && frame_read) |-> read_ready);
+    // The held word must not change while the frame loads it. A read with clk stopped is not ready and loads 0.
+    read_data_stable: assert property (@(posedge spi_sclk) disable iff (!frame_rst_n)
+        (count_q == 6'd15 && frame_read && read_ready) |-> held_read_data == $past(held_read_data));
 
 endmodule

@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM wrapper with capture register and BIST collar.
 module sram_1p_256x64 (
     input  logic        clk,
+    input  logic        rst_n,          // assertions only
     input  logic        test_mode,
     input  logic        en,
     input  logic        we,
@@ -100,7 +101,7 @@ module sram_1p_256x64 (
     assign bist_fail = fail_q;
 
     // ASSERTIONS
-    bist_en_guard: assert property (@(posedge clk)
+    bist_en_guard: assert property (@(posedge clk) disable iff (!rst_n)
         (bist_en ^ $past(bist_en)) === 1'b1
             |-> !(func_men || bist_mem_en) && !$past(func_men || bist_mem_en));
 

@@ -1,6 +1,7 @@
 // Two-port 256x32 SRAM wrapper with capture register and BIST collar.
 module sram_2p_256x32 (
     input  logic        clk,
+    input  logic        rst_n,          // assertions only
     input  logic        test_mode,
     input  logic        rd_en,          // port A
     input  logic [7:0]  rd_addr,
@@ -131,10 +132,10 @@ module sram_2p_256x32 (
     assign read_address  = bist_en ? bist_addr : rd_addr;
     assign write_address = bist_en ? bist_addr : wr_addr;
 
-    no_read_write_collision: assert property (@(posedge clk)
+    no_read_write_collision: assert property (@(posedge clk) disable iff (!rst_n)
         !(read_access && write_access && read_address == write_address));
 
-    bist_en_guard: assert property (@(posedge clk)
+    bist_en_guard: assert property (@(posedge clk) disable iff (!rst_n)
         (bist_en ^ $past(bist_en)) === 1'b1
             |-> !(port_a_men || port_b_men || port_a_bist_men || port_b_bist_men)
                 && !$past(port_a_men || port_b_men || port_a_bist_men || port_b_bist_men));

@@ -79,6 +79,7 @@ module trellis_decoder (
 
     sram_2p_256x32 u_pmet (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .rd_en     (pm_rd_en),
         .rd_addr   (pm_rd_addr),
@@ -103,6 +104,7 @@ module trellis_decoder (
 
     sram_1p_256x64 u_pdec (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .en        (mem_en),
         .we        (mem_we),
@@ -116,6 +118,7 @@ module trellis_decoder (
 
     sram_1p_256x64 u_psub (
         .clk       (clk),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
         .en        (mem_en),
         .we        (mem_we),
