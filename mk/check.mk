@@ -21,8 +21,16 @@ ci-layout: place pnr-ci
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v EQUIV_DIR=$(BUILD)/core/equiv_place
 
-ci-early: place
+ci-early: place chip-early
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, the core's run before the chip's, then the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-core
+	$(MAKE) chip-signoff
+	$(MAKE) own-checks
 
 # OWN CHECKS
 # Scripts of our own for what sign-off does not measure. Each prints PASS, FAIL or N/A on its last line. A miss on
