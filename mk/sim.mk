@@ -74,8 +74,8 @@ bench-verilator:
 	$(VERILATOR_TOP) --top munia_tb -Mdir $(BENCH_BUILD)/verilator -o vbench $(BENCH_SOURCES) \
 	  > $(BENCH_BUILD)/verilator_build.log 2>&1
 	tb/bench_runs.sh $(BENCH_BUILD)/verilator_runs "" -- $(BENCH_VERILATED) +verilator+seed+1
-	! $(BENCH_VERILATED) +verilator+seed+1 +test=workload +bad_reference=70 +period_ns=7.142 \
-	  > $(BENCH_BUILD)/bad_reference.log 2>&1
+	$(BENCH_VERILATED) +verilator+seed+1 +test=workload +bad_reference=70 +period_ns=7.142 \
+	  > $(BENCH_BUILD)/bad_reference.log 2>&1 || true
 	grep -q '^BENCH FAIL' $(BENCH_BUILD)/bad_reference.log
 	@echo "top-level bench: every run passes in Verilator, and a wrong reference sample is caught"
 

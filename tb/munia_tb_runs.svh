@@ -776,6 +776,7 @@
         join
         drain();
         check_counts("resets: SPI frame resets");
+        reg_expect(REG_AFE_ERRORS, 0, 32'hFFFF_FFFF, "resets: framing errors");
         check_status("resets");
         check_coefficients("resets");
     endtask
@@ -929,12 +930,16 @@
         reg_write(REG_MU, regs.read(REG_MU));
         start_engine();
         points = 0;
-        for (int kind = 0; kind < 3; kind++)
+        // a word cut by a soft reset, or lost before the write side leaves reset, counts no framing error
+        for (int kind = 0; kind < 3; kind++) begin
             for (int bus = 0; bus < 2; bus++)
                 for (int step = 0; step < (bus == 0 || kind == 2 ? 11 : 8); step++) begin
                     sweep_point(kind, bus, sweep_first[kind][bus] + real'(step) * period_ns);
                     points++;
                 end
+            if (kind > 0)
+                reg_expect(REG_AFE_ERRORS, 0, 32'hFFFF_FFFF, "reset_sweep: framing errors");
+        end
         sweep_session(2, "reset_sweep: last point");
         traffic(70, 4'hF, 0);
         drain();
