@@ -150,3 +150,21 @@ $(CHIP_VIEWS)/bondpad_70x70.v: flow/chip/bondpad_views.py
 
 chip-signoff: $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70.v $(CHIP_SYNTH_NETLIST)
 	signoff run signoff/munia_chip.toml -j $(CHIP_THREADS) --out $(BUILD)/signoff/munia_chip
+
+# The kit's deck on the final GDS, main and extra rules with density, for a look ahead of the sign-off.
+CHIP_DRC_OPTIONS ?= --density_thr=$(CHIP_THREADS)
+.PHONY: chip-drc
+chip-drc: $(CHIP_PNR_DIR)/final.gds
+	rm -rf $(CHIP_PNR_DIR)/drc
+	$(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=munia_chip --mp=$(CHIP_THREADS) \
+	    --run_dir=$(abspath $(CHIP_PNR_DIR)/drc) $(CHIP_DRC_OPTIONS) > $(CHIP_PNR_DIR)/logs/drc.log 2>&1; test $$? -le 1
+	! grep -n "generated an exception" $(CHIP_PNR_DIR)/logs/drc.log
+	python3 flow/chip/drc_summary.py $(CHIP_PNR_DIR)/drc > $(CHIP_PNR_DIR)/drc_summary.txt; status=$$?; \
+	    cat $(CHIP_PNR_DIR)/drc_summary.txt; exit $$status
+
+# Picture of the chip database for the records.
+.PHONY: chip-image
+chip-image: $(CHIP_PNR_DIR)/final.odb flow/chip/image.tcl
+	IMAGE_DEF=$(CHIP_PNR_DIR)/final.def IMAGE_PNG=$(CHIP_PNR_DIR)/chip.png IMAGE_RESOLUTION=3 CORE_LEF=$(abspath $(CORE_LEF)) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/chip/image.tcl > $(CHIP_PNR_DIR)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(CHIP_PNR_DIR)/logs/image.log; exit 1; }

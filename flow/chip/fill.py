@@ -64,33 +64,45 @@ def fill(region, tiles, name):
 
 
 # ACTIV AND GATPOLY
-# One tile holds a 3.4 um Activ square and a 2.4 x 3.4 um GatPoly bar, 1.1 um apart and 1.1 um from the next tile.
-device_tile = {
-    "pitch": (8.0, 4.5),
-    "shapes": [(1, 22, (0.0, 0.0, 3.4, 3.4)), (5, 22, (4.5, 0.0, 6.9, 3.4))],
-}
-placed, added = fill(device_free, device_tile, "FILL_ACTIV_GATPOLY")
-print(f"fill: {placed} Activ and GatPoly tiles")
+# Strips of Activ 4.8 um wide beside GatPoly 3 um wide, 1.1 um apart, then Activ alone in 3.4 um squares where
+# the strips do not fit. Both layers stay under 5 um across, the kit's largest fill width.
+device_tiles = [
+    ("FILL_DEVICE_STRIPS", {"pitch": (10.0, 10.0), "shapes": [(1, 22, (0.0, 0.0, 4.8, 9.2)), (5, 22, (5.9, 0.0, 8.9, 9.2))]}),
+    ("FILL_ACTIV_SQUARES", {"pitch": (3.82, 3.82), "shapes": [(1, 22, (0.0, 0.0, 3.4, 3.4))]}),
+]
+free = device_free
+activ_fill = db.Region()
+gatpoly_fill = db.Region()
+for name, tile in device_tiles:
+    placed, added = fill(free, tile, name)
+    activ_fill += added[1]
+    gatpoly_fill += added.get(5, db.Region())
+    free = free - activ_fill.sized(um(1.1)) - gatpoly_fill.sized(um(1.1))
+    print(f"fill: {placed} tiles of {name}")
 
 # GatPoly alone also fills what is left, the bond pads' surroundings included, 1.1 um from any Activ and 0.8 um from
 # other GatPoly fill.
-gatpoly_free = (inside - cells.sized(um(1.1)) - bond_pads.sized(um(1.1)) - added[1].sized(um(1.1))
-                - added[5].sized(um(0.8)))
+gatpoly_free = (inside - cells.sized(um(1.1)) - bond_pads.sized(um(1.1)) - activ_fill.sized(um(1.1))
+                - gatpoly_fill.sized(um(0.8)))
 gatpoly_tile = {"pitch": (3.8, 5.8), "shapes": [(5, 22, (0.0, 0.0, 3.0, 5.0))]}
 placed, added = fill(gatpoly_free, gatpoly_tile, "FILL_GATPOLY")
 print(f"fill: {placed} GatPoly bars")
 
 # METAL1 TO METAL5
-# 3 um squares on a 4 um pitch, 0.42 um from drawn metal and 1 um from TRANS, where the kit allows fill.
+# 3 um squares on a 4 um pitch, 0.42 um from drawn metal and 1 um from TRANS, where the kit allows fill; then 1 um
+# squares on a 1.5 um pitch in the gaps that are left, which are most of the free metal inside the core.
 trans = shapes(26, 0).sized(um(1.0))
 no_fill = shapes(160, 0)
+metal_tiles = [((0.0, 0.0, 3.0, 3.0), (4.0, 4.0)), ((0.0, 0.0, 1.0, 1.0), (1.5, 1.5))]
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     drawn = shapes(layer, 0)
-    blocked = drawn.sized(um(0.42)) + shapes(layer, 23) + shapes(layer, 24) + trans + no_fill
-    free = inside - blocked
-    metal_tile = {"pitch": (4.0, 4.0), "shapes": [(layer, 22, (0.0, 0.0, 3.0, 3.0))]}
-    placed, added = fill(free, metal_tile, f"FILL_{name.upper()}")
-    print(f"fill: {placed} {name} squares")
+    free = inside - (drawn.sized(um(0.42)) + shapes(layer, 23) + shapes(layer, 24) + trans + no_fill)
+    counts = []
+    for index, (box, pitch) in enumerate(metal_tiles):
+        placed, added = fill(free, {"pitch": pitch, "shapes": [(layer, 22, box)]}, f"FILL_{name.upper()}_{index}")
+        free = free - added[layer].sized(um(0.42))
+        counts.append(str(placed))
+    print(f"fill: {' and '.join(counts)} {name} squares")
 
 layout.write(output)
 print(f"fill: wrote {output} in {time.time() - started:.0f} s")
