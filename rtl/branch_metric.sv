@@ -208,8 +208,12 @@ module branch_metric (
             metric <= 40'd0;
             point  <= 12'd0;
         end else if (stage4_valid_q) begin
-            metric[10 * stage4_subset_q +: 10] <= final_metric;
-            point[3 * stage4_subset_q +: 3]    <= stage4_point_q;
+            for (int subset = 0; subset < 4; subset++) begin
+                if (stage4_subset_q == 2'(subset)) begin
+                    metric[10 * subset +: 10] <= final_metric;
+                    point[3 * subset +: 3]    <= stage4_point_q;
+                end
+            end
         end
     end
 
