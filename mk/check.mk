@@ -10,7 +10,7 @@ ci: ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
 ci-descriptions:
 	python3 scripts/design_json.py --check
 
-ci-function:
+ci-function: chip-views
 	signoff run signoff/munia_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
 	signoff run signoff/munia_core.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_core_function
 
