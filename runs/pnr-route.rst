@@ -165,14 +165,50 @@ The sign-off's slack lies within 63 ps (setup) and 5 ps (hold) of the flow's fin
 479,294 um2 of cell area; with the macros that is 51.9% of the 2,258.9 x 1,084.9 um core. The routed signal wire is
 1.60 m long with 211,800 vias.
 
+Sign-off with the bench
+-----------------------
+
+Once the core's bench built (pad Liberty in the sign-off configuration, and the wrapper and SPI assertions
+mended in the RTL), we ran the whole sign-off again with ``--record`` on a clean export of commit 935de4e, with
+this layout's netlist, DEF, GDS and views copied in, since other files of the working checkout were being edited.
+The RTL change was to assertions only, and the layout rebuilt on it gave the same DEF. The bench, gate-level
+simulation, power, drop and throughput checks now ran and passed::
+
+    PASS  bench        17 of 17 items passed, 864 s
+    PASS  gatesim      22 of 22 items passed, 903 s
+    PASS  power        6 of 6 items passed, 671 s
+    PASS  ir           2 of 2 items passed, 853 s
+    PASS  goals        1 of 1 items passed, 0 s
+    FAIL  coverage     3 of 4 items passed, 908 s
+            fail pending/run: nothing fails under the pending row munia_core:coverage:run: remove the row
+    OPEN  mutants      0 of 1 items passed, 649 s
+    SIGNOFF FAIL munia_core (not signed off): 27 passed; failed: coverage; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the workload (typical corner)
+     - 61.6 mW, of it 25.9 mW in the SRAMs and 9.4 mW in the clock trees
+   * - static drop from the TopMetal1 pins
+     - 0.42 mV, 0.035% against the limit of 2%
+   * - cycles per pair-symbol
+     - 24
+   * - line coverage
+     - 99.1%
+
+The coverage failure was only the stale pending row, which is now removed. With it gone the verdict is open on
+mutants alone, and the run wrote the core's figures to ``runs/signoff.csv``.
+
 What failed or went unchecked
 -----------------------------
 
-- Every layout, timing and deck check passed. The checks that need the bench (bench, coverage, mutants, gatesim,
-  power, ir and the throughput goal) could not run: the bench that ``designs/munia_core.json`` names tests the
-  core inside the chip top, whose pad cells the core's configuration does not know. The power and the static drop
-  of this grid are therefore not judged; the only figure is the placement estimate of the floorplan record
-  (0.26%, without the workload's activity).
+- Mutants stay open: with no mutant on, the workload test fails on the RTL as Yosys reads it (1,306 errors, first
+  at cycle 19,568), while the simulator's run of the same test passes. That is a matter of the bench and the RTL,
+  not of the layout, and stands in ``signoff/pending``.
+- The drop of 0.035% is fed at every TopMetal1 pin of the core, as the sign-off feeds a block. The chip level adds
+  the drop from the pads to these pins.
 - The kit's density rules were not run (``[decks] density`` is off), and there is no metal fill in the GDS.
 - The tree of ``clk`` came out with 0.24 ns of skew against the 0.1 ns limit that it was given. The tree builder
   counts the excess as skew spent on purpose and lets it stand (``tools/README.rst`` has its message). The
