@@ -21,7 +21,7 @@ ci-layout: place pnr-ci
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v EQUIV_DIR=$(BUILD)/core/equiv_place
 
-ci-early: place chip-early
+ci-early: place chip-views chip-early
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
 
 # FULL SIGN-OFF
