@@ -139,16 +139,16 @@ $(CHIP_PNR_DIR)/final.gds: flow/chip/fill.py $(CHIP_PNR_DIR)/final_sealed.gds
 	@grep "^fill:" $(CHIP_PNR_DIR)/logs/fill.log
 
 # CHIP SIGN-OFF
-# The bond pad's own timing and simulation views, which the kit does not ship.
+# The bond pad's timing views, which the kit does not ship.
 CHIP_VIEWS := $(CHIP_DIR)/views
 
 .PHONY: chip-views chip-signoff
-chip-views: $(CHIP_VIEWS)/bondpad_70x70.v
+chip-views: $(CHIP_VIEWS)/bondpad_70x70_slow.lib
 
-$(CHIP_VIEWS)/bondpad_70x70.v: flow/chip/bondpad_views.py
+$(CHIP_VIEWS)/bondpad_70x70_slow.lib: flow/chip/bondpad_views.py
 	python3 $< $(CHIP_VIEWS)
 
-chip-signoff: $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70.v $(CHIP_SYNTH_NETLIST)
+chip-signoff: $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib $(CHIP_SYNTH_NETLIST)
 	signoff run signoff/munia_chip.toml -j $(CHIP_THREADS) --out $(BUILD)/signoff/munia_chip
 
 # The kit's deck on the final GDS, main and extra rules with density, for a look ahead of the sign-off.

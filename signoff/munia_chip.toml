@@ -1,6 +1,7 @@
 include = "signoff/munia_chip.limits.toml"
 design = "design.json"
 patience = 3
+cells = 43                         # the signal pads; the core partition counts its own cells
 
 # The core partition's views and layout, as its layout flow writes them.
 [vars]
@@ -13,17 +14,18 @@ def = "build/chip/pnr/final.def"
 gds = "build/chip/pnr/final.gds"
 
 # PAD LIBRARIES
+# The kit's pads and our bond pad, beside the cells at each corner.
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", "build/chip/views/bondpad_70x70_slow.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "build/chip/views/bondpad_70x70_typ.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib", "build/chip/views/bondpad_70x70_fast.lib"]
 
 # MODES
 # The core is a hardened block here, so bist has the pins and constraints of func.
@@ -69,83 +71,13 @@ gds = "$core_layout/final.gds"
 lib = { slow = "$core_views/munia_core_slow.lib", typical = "$core_views/munia_core_typ.lib", fast = "$core_views/munia_core_fast.lib" }
 
 # PAD RING
-# The kit's pad cells, corners, I/O fillers and bond pad, as black boxes.
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Corner"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_Filler10000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-# The bond pad has no function; flow/chip/bondpad_views.py writes its views.
-lib = { slow = "build/chip/views/bondpad_70x70_slow.lib", typical = "build/chip/views/bondpad_70x70_typ.lib", fast = "build/chip/views/bondpad_70x70_fast.lib" }
-model = ["build/chip/views/bondpad_70x70.v"]
+# The pads, corners, I/O fillers and bond pad join the kit's cells: the platform's views with its pad library and bond
+# pad added. flow/chip/bondpad_views.py writes the bond pad's Liberty, which the kit does not ship.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
 # MEMORIES INSIDE THE CORE
 [[macro]]
@@ -161,6 +93,19 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_pad_dd_clk/pad", "u_pad_dd_data*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_led_sync*/pad", "u_pad_scan_out*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "the board's 10 pF lies above the 16 mA pad's Liberty limit of 2.1 pF and 1.2 ns, while its delay tables reach 15 pF"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset goes straight to the core partition, which releases it in each domain through its own reset_sync; the core's sign-off checks those crossings"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func", "bist"]
+reason = "a scan chain may begin in an interface clock's domain inside the core; outside test mode scan_en keeps that flop on its functional input, so scan_in is not captured there"
 
 # SCAN
 [[inserted]]

@@ -1,4 +1,4 @@
-"""Writes the timing and simulation views of the bond pad, which has no function: one inout pin and no arcs."""
+"""Writes the bond pad's timing views, which the kit does not ship: one input pin, no function and no arcs."""
 import pathlib
 import sys
 
@@ -39,6 +39,4 @@ library (bondpad_70x70_{corner}) {{
 """
     (folder / f"bondpad_70x70_{corner}.lib").write_text(text)
 
-(folder / "bondpad_70x70.v").write_text(
-    "// Written by flow/chip/bondpad_views.py.\nmodule bondpad_70x70 (input wire pad);\nendmodule\n")
 print(f"bond pad views in {folder}")
