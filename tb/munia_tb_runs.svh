@@ -253,6 +253,23 @@
         reg_expect(REG_AFE_ERRORS, 255, 32'hFFFF_FFFF, "fifo: framing errors saturate");
         reg_write(REG_AFE_ERRORS, 0);
 
+        // one sample of pair 0 every 95 cycles, with no symbol, so that an arrival meets every cycle of the slot,
+        // the pop among them
+        channel_sample(0, sample[0][0], unused, nibble[0][0]);
+        for (int k = 0; k < 100; k++)
+            u_afe.push(2'd0, sample[0][0], cycle + 40 + 95 * k, 4, 0);
+        while (!u_afe.idle())
+            @(posedge clk);
+        wait_cycles(400);
+        reg_read(REG_COUNT0, value);
+        reg_write(REG_COUNT0, 0);
+        kept = value[15:8];
+        if (value[7:0] != 100 - kept || value[23:16] != 0 || kept < 98)
+            fail($sformatf("fifo: 100 samples of pair 0 at 95 cycles gave drops %0d missing %0d dropped %0d", value[7:0],
+                           value[15:8], value[23:16]));
+        for (int k = 0; k < kept; k++)
+            reference_pass(0, sample[0][0], 0, nibble[0][0]);
+
         // steady traffic again, so that everything above reaches dd_data
         traffic(70, 4'hF, 0);
         drain();
@@ -269,7 +286,7 @@
         logic [31:0] value;
         logic [31:0] fields [7'h16];
         int          coefficient;
-        watchdog_cycles = 200000;
+        watchdog_cycles = 260000;
         power_up();
 
         // reset values
@@ -318,6 +335,15 @@
         end
         u_spi.write(REG_ID, 32'h0);
         reg_expect(REG_ID, 32'h4D52_0001, 32'hFFFF_FFFF, "spi: ID after a write");
+
+        // edges after the 48th, and edges with spi_cs_n high, change nothing
+        u_spi.frame({1'b0, REG_ERASE_MAX, 8'h00, 32'h0000_1234}, 53, value);
+        reg_expect(REG_ERASE_MAX, 32'h1234, 32'hFFFF_FFFF, "spi: a write with five edges past the 48th");
+        u_spi.frame({1'b1, REG_ERASE_MAX, 8'h00, 32'h0}, 51, value);
+        if (value !== 32'h1234)
+            fail($sformatf("spi: a read with edges past the 48th returns %08h", value));
+        u_spi.stray_edges(20);
+        reg_expect(REG_ERASE_MAX, 32'h1234, 32'hFFFF_FFFF, "spi: ERASE_MAX after spi_sclk edges outside a frame");
         u_spi.write(REG_BIST_RESULT, 32'hFFFF_FFFF);
         reg_expect(REG_BIST_RESULT, 0, 32'hFFFF_FFFF, "spi: BIST_RESULT after a write");
         u_spi.write(7'h40, 32'hFFFF_FFFF);
@@ -427,6 +453,16 @@
         drain();
         check_counts("spi: after training");
         check_status("spi");
+
+        // coefficients at their limits: LMS saturates them at 24 bits, and y saturates at 16
+        for (int word = 0; word < 4; word++) begin
+            coef_command(0, 3, word, 1, (word < 3) ? 32'h7F_FFFF : 32'h80_0000);
+            model.set_coefficient(3, 0, word, (word < 3) ? 32'h7F_FFFF : 32'h80_0000);
+        end
+        traffic(24, 4'h8, 0);
+        wait_cycles(300);
+        for (int word = 0; word < 4; word++)
+            coef_expect(0, 3, word, "spi: FFE tap at its limit");
 
         // a read while clk is stopped returns 0, and the next frame with clk running works
         wait_cycles(20);

@@ -25,14 +25,14 @@ module spi_master (
         spi_cs_n = 1;
     end
 
-    // ONE FRAME of up to 48 edges; fewer edges end it early
+    // ONE FRAME; fewer than 48 edges end it early, edges past the 48th carry ones
     task automatic frame(input logic [47:0] bits, input int edges, output logic [31:0] data);
         data = 0;
         spi_cs_n = 0;
         for (int i = 47; i > 47 - edges; i--) begin
-            spi_mosi = bits[i];
+            spi_mosi = (i >= 0) ? bits[i] : 1'b1;
             #(half_ns);
-            if (i < 32)
+            if (i < 32 && i >= 0)
                 data[i] = spi_miso;
             spi_sclk = 1;
             last_edge_cycle = cycle;
@@ -47,6 +47,19 @@ module spi_master (
         spi_mosi = 0;
         #(gap_ns);
         frames++;
+    endtask
+
+    // clock pulses with spi_cs_n high, which the frame logic ignores
+    task automatic stray_edges(int count);
+        for (int k = 0; k < count; k++) begin
+            spi_mosi = k[0];
+            #(half_ns);
+            spi_sclk = 1;
+            #(half_ns);
+            spi_sclk = 0;
+        end
+        spi_mosi = 0;
+        #(gap_ns);
     endtask
 
     task automatic write(input logic [6:0] address, input logic [31:0] value);
