@@ -64,41 +64,44 @@ set_load 0.05 [all_outputs]
 
 # Port budgets at the core are the chip's, moved by 0.25 ns for unequal pad delays where clock and data take pads of
 # the same kind, and by the output pad's delay where they don't (spi_miso).
+# They count from the clock at its own port, as at the chip's pins, not from the mean arrival at the registers: the
+# clock reaches the capture flops through the tree, so the core itself must hold the data behind it, and the chip's
+# timing of the core's Liberty then finds no hold left to fix outside.
 if {!$test} {
     # AFE BUS
     set afe_inputs [get_ports {afe_frame afe_data[*]}]
-    set_input_delay {*}[at_mean_arrival afe_clk] -max 4.75 $afe_inputs
-    set_input_delay {*}[at_mean_arrival afe_clk] -min -0.25 $afe_inputs
-    set_input_delay {*}[at_mean_arrival afe_clk] -clock_fall -add_delay -max 4.75 $afe_inputs
-    set_input_delay {*}[at_mean_arrival afe_clk] -clock_fall -add_delay -min -0.25 $afe_inputs
+    set_input_delay -clock afe_clk -max 4.75 $afe_inputs
+    set_input_delay -clock afe_clk -min -0.25 $afe_inputs
+    set_input_delay -clock afe_clk -clock_fall -add_delay -max 4.75 $afe_inputs
+    set_input_delay -clock afe_clk -clock_fall -add_delay -min -0.25 $afe_inputs
 
     # FRAMER BUS
     set framer_inputs [get_ports {fr_valid fr_pair[*] fr_sym[*]}]
-    set_input_delay {*}[at_mean_arrival fr_clk] -max 18.25 $framer_inputs
-    set_input_delay {*}[at_mean_arrival fr_clk] -min -0.25 $framer_inputs
+    set_input_delay -clock fr_clk -max 18.25 $framer_inputs
+    set_input_delay -clock fr_clk -min -0.25 $framer_inputs
 
     # SPI
     set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-    set_input_delay {*}[at_mean_arrival spi_sclk] -max 50.25 $spi_inputs
-    set_input_delay {*}[at_mean_arrival spi_sclk] -min -0.25 $spi_inputs
-    set_output_delay {*}[at_mean_arrival spi_sclk] -max 55.0 [get_ports spi_miso]
-    set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+    set_input_delay -clock spi_sclk -max 50.25 $spi_inputs
+    set_input_delay -clock spi_sclk -min -0.25 $spi_inputs
+    set_output_delay -clock spi_sclk -max 55.0 [get_ports spi_miso]
+    set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
     # SCAN INPUTS
     # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
     set scan_inputs [get_ports {scan_in[*]}]
     if {$mode eq "flow"} { lappend scan_inputs {*}[get_ports scan_en] }
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $scan_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
+    set_input_delay -clock clk -max [expr {0.25 * $clk_period}] $scan_inputs
+    set_input_delay -clock clk -min 0.0 $scan_inputs
 } else {
     # TESTER
     # In shift and capture the tester drives and strobes every pin on clk, with a quarter period each way.
     set tester_inputs [get_ports {rst_n afe_frame afe_data[*] fr_valid fr_pair[*] fr_sym[*] spi_mosi spi_cs_n scan_in[*]}]
     set tester_outputs [get_ports {spi_miso irq led_sync[*] bist_done bist_fail scan_out[*]}]
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $tester_inputs
-    set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_outputs
-    set_output_delay {*}[at_mean_arrival clk] -min 0.0 $tester_outputs
+    set_input_delay -clock clk -max [expr {0.25 * $clk_period}] $tester_inputs
+    set_input_delay -clock clk -min 0.0 $tester_inputs
+    set_output_delay -clock clk -max [expr {0.25 * $clk_period}] $tester_outputs
+    set_output_delay -clock clk -min 0.0 $tester_outputs
 }
 # DECODED-DATA BUS
 # dd_data counts from the forwarded clock at its own port.

@@ -37,6 +37,19 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# INTERFACE DATA INPUTS
+# In shift and capture the test clock muxes move the AFE, framer and SPI flops onto clk, which this session does not
+# time, and sign-off read up to 0.06 ns of hold missing there at the fast corner (spi_mosi, fr_sym). Each data input
+# of the framer and SPI buses gets a delay cell of its own, since their budgets leave over 20 ns of setup. The AFE
+# inputs keep hold without one and have under a nanosecond of setup to give.
+foreach port [get_ports {fr_valid fr_pair[*] fr_sym[*] spi_mosi}] {
+  set port_name [get_full_name $port]
+  set port_net [[$block findBTerm $port_name] getNet]
+  regsub -all {[\[\]]} $port_name _ stem
+  insert_buffer -net [$port_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name ${stem}hold -net_name ${stem}held
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

@@ -44,7 +44,8 @@ vars = { TIMING_MODE = "capture" }
 
 # PORTS
 # The core's budgets are the chip's moved by 0.25 ns for unequal pads where clock and data take pads of one kind, and
-# by the output pad's delay where they don't (spi_miso). Inputs come from pads and outputs drive pad pins.
+# by the output pad's delay where they don't (spi_miso). Inputs come from pads and outputs drive pad pins. They count
+# from the clock at its port, as the chip's do, so that the core holds its input data behind its own clock tree.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -53,23 +54,27 @@ load_ff = 50
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
+against = "pin"
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "afe_*"
 modes = ["func", "bist"]
+against = "pin"
 input_ns = [-0.25, 4.75]
 both_edges = true
 
 [[timing.port]]
 name = "fr_*"
 modes = ["func", "bist"]
+against = "pin"
 input_ns = [-0.25, 18.25]
 
 [[timing.port]]
 name = "spi_*"
 modes = ["func", "bist"]
+against = "pin"
 input_ns = [-0.25, 50.25]
 output_ns = [0.0, 55.0]
 
@@ -81,6 +86,7 @@ output_ns = [0.0, 12.25]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
+against = "pin"
 input_ns = [0.0, 1.785]
 
 # MEMORIES
