@@ -11,3 +11,6 @@ pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,global_ro
 pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,route,1.10,0.00,-0.04,1,1,0,0,2258.9 x 1084.9,51.9,1270984,,
 pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,eco,1.10,0.00,0.08,1,1,0,0,2258.9 x 1084.9,51.9,1271382,,
 pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,signoff,1.16,0.00,0.07,1,1,0,0,2258.9 x 1084.9,51.9,1271382,,
+pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,global_route,0.27,0.00,0.10,2,2,0,not routed,2258.9 x 1084.9,52.0,1274539,,
+pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.80,0.00,0.16,2,2,0,0,2258.9 x 1084.9,52.0,1274539,,
+pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.58,0.00,0.11,2,2,0,0,2258.9 x 1084.9,52.0,1274539,,
