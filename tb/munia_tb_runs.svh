@@ -57,7 +57,8 @@
         int          first_value;
         int          second_value;
         int          base;
-        watchdog_cycles = 160000;
+        int          marked_again;
+        watchdog_cycles = 200000;
         for (int p = 0; p < 4; p++)
             benign_channel(p);
         regs.write(REG_ADAPT, 32'h7F);
@@ -136,6 +137,27 @@
         if (sent_mismatches(2, decoded[2] - 48, decoded[2] - 1) != 0)
             fail($sformatf("impulse: pair 2 still has decoding errors at the end"));
         note($sformatf("impulse: pair 2 had %0d decoding errors over both bursts", sent_mismatches(2, 0, decoded[2] - 1)));
+
+        // equal thresholds near the window sum of a long burst on pair 1, so the sum crosses them both ways; a
+        // pair cleared by hysteresis is marked again at its next symbol when the sum is back above
+        reg_write(REG_ERASE_MAX, 0);
+        reg_write(REG_ERASE_HI, 1870000);
+        reg_write(REG_ERASE_LO, 1870000);
+        model.configure(regs);
+        base = passes[1];
+        channel[1].add_burst(channel[1].symbol_index + 10, 160, 3000);
+        traffic(200, 4'hF, 0);
+        drain();
+        check_counts("impulse: equal thresholds");
+        check_status("impulse: equal thresholds");
+        check_coefficients("impulse: equal thresholds");
+        marked_again = 0;
+        for (int m = base + 1; m + 1 < led_history[1].size(); m++)
+            if (!led_history[1][m - 1] && led_history[1][m] && !led_history[1][m + 1])
+                marked_again++;
+        if (marked_again == 0)
+            fail("impulse: pair 1 was never marked again at the symbol after a clear, the scenario is wrong");
+        note($sformatf("impulse: pair 1 marked again %0d times at the symbol after a clear", marked_again));
     endtask
 
     // FIFO LIMITS
@@ -270,6 +292,24 @@
         for (int k = 0; k < kept; k++)
             reference_pass(0, sample[0][0], 0, nibble[0][0]);
 
+        // in test mode the framer bus is captured on clk and its write side leaves reset with rst_n alone, so a
+        // symbol held for one fr_clk period arrives once at every clk edge it spans, each replacing the one before
+        test_mode = 1;
+        wait_cycles(20);
+        test_captures = 0;
+        u_fr.push(2'd3, 5, cycle, 0);
+        while (!u_fr.idle())
+            @(posedge clk);
+        wait_cycles(100);
+        test_mode = 0;
+        if (test_captures < 2)
+            fail($sformatf("fifo: the framer symbol in test mode spanned %0d clk edges", test_captures));
+        for (int k = 0; k < test_captures; k++)
+            symbol_arrives(3, 5);
+        note($sformatf("fifo: the framer symbol in test mode spanned %0d clk edges", test_captures));
+        wait_cycles(20);
+        check_counts("fifo: framer symbols in test mode");
+
         // steady traffic again, so that everything above reaches dd_data
         traffic(70, 4'hF, 0);
         drain();
@@ -286,7 +326,7 @@
         logic [31:0] value;
         logic [31:0] fields [7'h16];
         int          coefficient;
-        watchdog_cycles = 260000;
+        watchdog_cycles = 320000;
         power_up();
 
         // reset values
@@ -444,8 +484,9 @@
         if (sent_mismatches(3, 3, decoded[3] - 1) != 0)
             fail($sformatf("spi: pair 3 with its echo loaded has %0d decoding errors", sent_mismatches(3, 3, decoded[3] - 1)));
 
-        // out of training: every pair in PAM-32 with far-end data
+        // out of training: every pair in PAM-32 with far-end data, the echo canceller on a step shift above 7
         reg_write(REG_SLICER, 0);
+        reg_write(REG_MU, 32'h4C4);
         model.configure(regs);
         far_mode[0] = 0;
         far_mode[1] = 0;
@@ -453,8 +494,13 @@
         drain();
         check_counts("spi: after training");
         check_status("spi");
+        coef_expect(1, 2, 5, "spi: EC tap 13 of pair 2 with MU_EC 12");
+        coef_expect(2, 1, 20, "spi: EC tap 52 of pair 1 with MU_EC 12");
 
-        // coefficients at their limits: LMS saturates them at 24 bits, and y saturates at 16
+        // coefficients at their limits: LMS saturates them at 24 bits, and y saturates at 16; the upper threshold
+        // at its maximum keeps the pair from being erased and frozen
+        reg_write(REG_ERASE_HI, 32'h3F_FFFF);
+        model.configure(regs);
         for (int word = 0; word < 4; word++) begin
             coef_command(0, 3, word, 1, (word < 3) ? 32'h7F_FFFF : 32'h80_0000);
             model.set_coefficient(3, 0, word, (word < 3) ? 32'h7F_FFFF : 32'h80_0000);
@@ -463,6 +509,17 @@
         wait_cycles(300);
         for (int word = 0; word < 4; word++)
             coef_expect(0, 3, word, "spi: FFE tap at its limit");
+
+        // COEF_DATA in the first cycle in which COEF_CMD reads idle
+        drain();
+        soft_reset();
+        coef_done_cycle();
+        reg_write(REG_FFE_REF, regs.read(REG_FFE_REF));
+        start_engine();
+        traffic(24, 4'hF, 0);
+        drain();
+        check_counts("spi: after the held reads");
+        check_coefficients("spi: after the held reads");
 
         // a read while clk is stopped returns 0, and the next frame with clk running works
         wait_cycles(20);
@@ -475,13 +532,76 @@
         reg_expect(REG_ID, 32'h4D52_0001, 32'hFFFF_FFFF, "spi: ID after clk runs again");
     endtask
 
+    // COEFFICIENT READ DONE, CYCLE BY CYCLE
+    // A read of lane 0 pair 3 word 15 waits in COEF_CMD through a soft reset and is served after the sweep, so it
+    // completes a fixed time after the write that ends the reset. Each trial repeats that write at one phase of
+    // clk and then reads one register, its sampling cycle moved by the trial's offset. Halving finds the first
+    // cycle in which COEF_CMD reads idle. From that cycle COEF_DATA must hold the new word, and in the cycle
+    // before it the word of the previous read. The sweep presets word 15 to 1.0 only while FFE_REF is 15, so
+    // the trials alternate FFE_REF between 15 and 14 and each read returns the other word than the one before.
+    int done_trials = 0;
+
+    function automatic logic [31:0] held_read_word(int trial);
+        return (trial % 2 == 0) ? 32'h40_0000 : 32'h0;
+    endfunction
+
+    task automatic held_read_trial(int offset, logic [6:0] address, output logic [31:0] value);
+        realtime start;
+        u_spi.write(REG_CTRL, 32'h1);
+        u_spi.write(REG_FFE_REF, (done_trials % 2 == 0) ? 32'd15 : 32'd14);
+        u_spi.write(REG_COEF_CMD, 32'h1);
+        @(posedge clk);
+        #(1.0);
+        start = $realtime;
+        u_spi.write(REG_CTRL, 32'h0);
+        #(start + 5350.0 + real'(offset) * period_ns - $realtime);
+        u_spi.read(address, value);
+        wait_cycles(300);
+        done_trials++;
+    endtask
+
+    task automatic coef_done_cycle();
+        logic [31:0] value;
+        int          busy_at;
+        int          idle_at;
+        int          middle;
+        done_trials = 0;
+        u_spi.write(REG_COEF_ADDR, 32'h030F);
+        busy_at = -32;
+        idle_at = 31;
+        held_read_trial(busy_at, REG_COEF_CMD, value);
+        if (!value[8])
+            fail("spi: the held read was done before the earliest trial");
+        held_read_trial(idle_at, REG_COEF_CMD, value);
+        if (value[8])
+            fail("spi: the held read was still busy in the latest trial");
+        while (idle_at - busy_at > 1) begin
+            middle = (busy_at + idle_at) / 2;
+            held_read_trial(middle, REG_COEF_CMD, value);
+            if (value[8])
+                busy_at = middle;
+            else
+                idle_at = middle;
+        end
+        held_read_trial(idle_at, REG_COEF_DATA, value);
+        if (value !== held_read_word(done_trials - 1))
+            fail($sformatf("spi: COEF_DATA reads %08h in the first cycle that COEF_CMD reads idle, expected %08h", value,
+                           held_read_word(done_trials - 1)));
+        held_read_trial(busy_at, REG_COEF_DATA, value);
+        if (value !== held_read_word(done_trials - 2))
+            fail($sformatf("spi: COEF_DATA reads %08h in the last busy cycle, expected the previous read's %08h", value,
+                           held_read_word(done_trials - 2)));
+        note($sformatf("spi: held reads done %0d cycles into the trial window", idle_at + 32));
+        u_spi.write(REG_CTRL, 32'h1);
+    endtask
+
     // MEMORY BIST
     // A run from idle within 3,000 cycles with its result on the pins and in the registers, a second start
     // request ignored, and runs with afe_clk and with fr_clk stopped, each followed by traffic.
     task automatic run_bist();
         logic [31:0] value;
         longint      start;
-        watchdog_cycles = 200000;
+        watchdog_cycles = 240000;
         regs.write(REG_ADAPT, 32'h7F);
         regs.write(REG_MU, 32'h444);
         irq_enable = 32'h10;
@@ -490,10 +610,11 @@
         power_up();
         write_settings();
         start_engine();
-        traffic(70, 4'hF, 0);
+        traffic(80, 4'hF, 0);
         drain();
 
-        // from traffic to BIST and back
+        // from traffic to BIST and back; the last symbol decoded before the start is pair 3's symbol 79, which
+        // asked for a traceback, and the new session must not repeat it
         bist_run("bist from idle", 2);
         reg_expect(REG_BIST_RESULT, 0, 32'hFFFF_FFFF, "bist: BIST_RESULT");
         reg_expect(REG_STATUS, 32'h200, 32'h700, "bist: STATUS after the run");
@@ -523,6 +644,18 @@
         drain();
         check_counts("bist: after the run with SOFT_RESET cleared");
 
+        // test_mode high for 200 cycles in the fourth march element disables every macro, so the writes of 1
+        // there are lost and the fifth element's reads fail in all nine; the fail stays until the next start
+        bist_run("bist with test_mode raised in the march", -1, 32'h2, 1400);
+        reg_expect(REG_BIST_RESULT, 32'h1FF, 32'hFFFF_FFFF, "bist: BIST_RESULT after macros missed writes");
+        reg_expect(REG_STATUS, 32'h600, 32'h700, "bist: STATUS after the failed run");
+        traffic(70, 4'hF, 0);
+        drain();
+        check_counts("bist: after the failed run");
+        if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+            fail($sformatf("bist: bist_done %b bist_fail %b in traffic after the failed run", bist_done, bist_fail));
+        reg_expect(REG_STATUS, 32'h600, 32'h700, "bist: STATUS in traffic after the failed run");
+
         // afe_clk stopped: soft reset, BIST and the engine go on
         u_afe.stopped = 1;
         wait_cycles(20);
@@ -531,6 +664,7 @@
         wait_cycles(300);
         reg_expect(REG_STATUS, 0, 32'h800, "bist: sweep done with afe_clk stopped");
         bist_run("bist with afe_clk stopped", -1);
+        reg_expect(REG_BIST_RESULT, 0, 32'hFFFF_FFFF, "bist: BIST_RESULT after a run that passes again");
         u_afe.stopped = 0;
         wait_cycles(20);
         traffic(70, 4'hF, 0);
@@ -564,8 +698,9 @@
     endtask
 
     // one BIST run: the engine drops the link at once, bist_done comes within 3,000 cycles without a fault, and a
-    // CTRL write during the run (second_write, when not negative) starts nothing
-    task automatic bist_run(string what, int second_write, logic [31:0] start_value = 32'h2);
+    // CTRL write during the run (second_write, when not negative) starts nothing. With test_from set, test_mode
+    // is high for 200 cycles from that many cycles after the start, and the run must fail.
+    task automatic bist_run(string what, int second_write, logic [31:0] start_value = 32'h2, int test_from = -1);
         logic [31:0] value;
         longint      start;
         longint      done_at;
@@ -586,14 +721,20 @@
                     reg_write(REG_CTRL, 32'(second_write));
             end
         join
+        if (test_from >= 0) begin
+            wait_until(start + test_from);
+            test_mode = 1;
+            wait_cycles(200);
+            test_mode = 0;
+        end
         while (bist_done !== 1'b1 && cycle < start + 3400)
             @(posedge clk);
         done_at = cycle;
         note($sformatf("%s: bist_done %0d cycles after the start", what, done_at - start));
         if (done_at - start > 3000)
             fail($sformatf("%s: bist_done after %0d cycles", what, done_at - start));
-        if (bist_fail !== 1'b0)
-            fail($sformatf("%s: bist_fail high", what));
+        if (bist_fail !== (test_from >= 0))
+            fail($sformatf("%s: bist_fail is %b", what, bist_fail));
         start_engine_after(done_at);
     endtask
 
