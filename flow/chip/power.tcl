@@ -109,13 +109,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     } else {
         set pieces [list [list VSS TopMetal1 $inner [expr {$ring_gap + 10}]]]
     }
+    # The kit asks for slits in top metal wider than 30 um, so a feed is two strips at most 25 um wide, 10 um apart.
+    lassign $along low high
+    set strip [expr {min($feed_strip_width, ($high - $low - $feed_strip_gap) / 2.0)}]
+    set strips [list [list $low [expr {$low + $strip}]] [list [expr {$high - $strip}] $high]]
     foreach piece $pieces {
         lassign $piece net layer from to
         set across [list [expr {$core_side($edge) + $sign * $from}] [expr {$core_side($edge) + $sign * $to}]]
-        if {$edge eq "east" || $edge eq "west"} {
-            supply_strap $net $layer [list [lindex $across 0] [lindex $along 0] [lindex $across 1] [lindex $along 1]]
-        } else {
-            supply_strap $net $layer [list [lindex $along 0] [lindex $across 0] [lindex $along 1] [lindex $across 1]]
+        foreach span $strips {
+            if {$edge eq "east" || $edge eq "west"} {
+                supply_strap $net $layer [list [lindex $across 0] [lindex $span 0] [lindex $across 1] [lindex $span 1]]
+            } else {
+                supply_strap $net $layer [list [lindex $span 0] [lindex $across 0] [lindex $span 1] [lindex $across 1]]
+            }
         }
     }
 }

@@ -17,6 +17,8 @@ set strap_width 10
 set strap_spacing 5
 set strap_pitch 100
 set strap_offset 50
+set feed_strip_width 25            ;# supply pad feeds, under the kit's 30 um limit for top metal without slits
+set feed_strip_gap 10
 
 # ANTENNA DIODES
 set antenna_diode sg13g2_antennanp
