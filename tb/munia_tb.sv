@@ -210,6 +210,13 @@ module munia_tb;
     int       watch_word = 0;
     int       coef_trace [$];
 
+    // framer symbols captured on clk while test_mode is high
+    int       test_captures = 0;
+
+    always @(posedge clk)
+        if (test_mode && fr_valid)
+            test_captures++;
+
     // traffic control
     longint   frame_zero = 0;                      // estimated cycle of slot 0
     bit       traffic_stop = 0;
