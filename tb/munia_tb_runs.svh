@@ -497,7 +497,10 @@
         coef_expect(1, 2, 5, "spi: EC tap 13 of pair 2 with MU_EC 12");
         coef_expect(2, 1, 20, "spi: EC tap 52 of pair 1 with MU_EC 12");
 
-        // coefficients at their limits: LMS saturates them at 24 bits, and y saturates at 16
+        // coefficients at their limits: LMS saturates them at 24 bits, and y saturates at 16; the upper threshold
+        // at its maximum keeps the pair from being erased and frozen
+        reg_write(REG_ERASE_HI, 32'h3F_FFFF);
+        model.configure(regs);
         for (int word = 0; word < 4; word++) begin
             coef_command(0, 3, word, 1, (word < 3) ? 32'h7F_FFFF : 32'h80_0000);
             model.set_coefficient(3, 0, word, (word < 3) ? 32'h7F_FFFF : 32'h80_0000);
