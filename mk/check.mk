@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
 
 ci: ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
-	@echo "ci: every landing check passed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-descriptions:
 	python3 scripts/design_json.py --check
