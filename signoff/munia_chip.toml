@@ -7,6 +7,7 @@ cells = 43                         # the signal pads; the core partition counts 
 [vars]
 core_views = "build/core/views"
 core_layout = "build/core/pnr"
+core_report = "build/signoff/munia_core/report.json"   # the core's whole run on that layout
 
 [files]
 synth = "build/chip/synth/munia_chip.v"
@@ -68,6 +69,7 @@ input_ns = [0.0, 1.785]
 name = "munia_core"
 lef = "$core_views/munia_core.lef"
 gds = "$core_layout/final.gds"
+report = "$core_report"
 lib = { slow = "$core_views/munia_core_slow.lib", typical = "$core_views/munia_core_typ.lib", fast = "$core_views/munia_core_fast.lib" }
 
 # PAD RING
