@@ -1,7 +1,7 @@
-Chip layout, run chip-01
-========================
+Chip layout, runs chip-01 and chip-02
+=====================================
 
-This run took the chip from its pad ring to a filled and sealed GDS with the routed core inside, and ran the
+These runs took the chip from its pad ring to a filled and sealed GDS with the routed core inside, and ran the
 whole sign-off on it. The netlist is the chip synthesis (``make chip-synth``): the 71 pad cells of
 ``rtl/munia_chip.sv`` around ``u_core``, which stays a black box with the ports of its RTL. The core partition came
 in as its hand-off views and routed GDS (``build/core/views``, ``build/core/pnr/final.gds``). The settings are those
@@ -80,7 +80,7 @@ GatPoly bars, and a second pass of 1 um metal squares on a 1.5 um pitch.
    * - Activ
      - 35 to 55%
      - 34.11%
-     - 35.58%
+     - 35.59%
    * - GatPoly
      - 15% or more
      - 15.61%
@@ -94,14 +94,13 @@ GatPoly bars, and a second pass of 1 um metal squares on a 1.5 um pitch.
      - under 25% (Metal2, two windows)
      - 28.5% (Metal2)
 
-The final figures are our own measurement of the GDS (die area as the deck takes it); the sign-off's DRC below ran
-the kit's density deck on it.
+The final figures are those of the kit's density deck in the sign-off run of chip-02.
 
 Sign-off
 --------
 
-The first whole run (``build/signoff/munia_chip_run2.log``, on the core of run pnr-07) ended SIGNOFF FAIL, 25
-checks passed::
+Run chip-01 is the layout above with each supply pad feed one 60 um strap, on the core views of run pnr-07. Its
+whole sign-off (``build/signoff/munia_chip_run2.log``) ended SIGNOFF FAIL with 25 checks passed::
 
     FAIL  slack        60 of 72 items passed
             fail hold/func/slow_1p08V_125C: -0.94628 ns (at least 0), afe_data[1] to u_core/afe_data[1]
@@ -117,21 +116,60 @@ checks passed::
     FAIL  levels       0 of 1 items passed
             fail munia_core: no run of its own has judged this GDS
 
-What followed:
+- hold: the core's budgets counted from the mean clock arrival at its own registers (1.30 ns after its ``clk``
+  pin, 1.11 ns after ``afe_clk``), while the chip counts from its pins, where the pad and that insertion come on
+  top. The input pads also pass a falling ``afe_clk`` in 0.90 ns and a rising data bit in 0.16 ns. The core now
+  counts its port budgets from its clock pins (run pnr-08) and holds its inputs behind its own tree.
+- lvs and levels: the core's own whole run had judged an earlier GDS. The configuration names that run's report
+  (``report`` under the core's ``[[macro]]``), which the core's later run on the same GDS and RTL fills.
+- Slt.c: the feeds of the Vdd and Vss pads were 31 to 60 um wide; each is now two strips of at most 25 um, 10 um
+  apart (chip-02).
+- metal1_pin_Offgrid: the markers lie in the kit's SRAM cells inside the core. The deck counted them only because
+  the core was not yet a checked black box; with the core's passing run named they are not checked.
+- mutants: the bench gained checks at the pins (29 of 30 caught in the core's run).
 
-- hold: the core's port budgets now count from the clock pins (run pnr-08), so the core holds its inputs behind
-  its own tree. The second run, on the core of pnr-08, passes slack in every mode and corner (72 of 72).
-- lvs and levels: the configuration names the core's own whole run (``report``), which gave SIGNOFF PASS on the
-  same GDS and RTL.
-- mutants: the bench has new checks; the core's run catches 29 of 30.
-- Slt.c: each supply pad feed is now two strips of 25 um.
-- metal1_pin_Offgrid: 2,304 markers on Metal1 pin shapes inside the core's area of the merged GDS; the core's own
-  DRC passes, so the merge is the suspect. Not mended yet.
+Run chip-02 has the split feeds and the core of run pnr-08 (its GDS ef0a1d0d..., SIGNOFF PASS in its own run). Its
+whole sign-off (``build/signoff/munia_chip_run5.log``, 27 minutes on four cores) gave::
 
-The second whole run (``build/signoff/munia_chip_run3.log``, on the core of pnr-08 and commit a9ed917) had passed
-20 checks (lock, size, structure, equiv, placement, crossings, antenna, grid, rtl, parasitics, corners, slack,
-electrical, clocks, constrained, sdc, exceptions, macros, design, routing) when this record was written; its bench,
-gate-level, power, drop, LVS, DRC, mutants and levels checks were still running. The chip is not signed off.
+    PASS  slack        72 of 72 items passed
+    PASS  lvs          23 of 23 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: black boxes, not checked inside: munia_core (passed in build/signoff/munia_core/report.json)
+            note: not counted: 969 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    PASS  levels       1 of 1 items passed
+    figures: ... power_mw=66.43 period_ns=7.142 setup_slack_ns=1.4616 hold_slack_ns=0.62733 ...
+    SIGNOFF PASS munia_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - chip-01
+     - chip-02
+   * - setup slack, worst mode and corner
+     - 2.91 ns
+     - 1.46 ns
+   * - hold slack, worst mode and corner
+     - -0.95 ns
+     - 0.63 ns
+   * - DRC markers counted
+     - 2,312
+     - 0
+   * - power (core 61.65 mW from its own run, pads 4.78 mW)
+     - 4.78 mW (no core figure)
+     - 66.43 mW
+   * - static drop, VDD and VSS from the 7 pad pairs to the core's pins
+     - 0.0% (no core current)
+     - 0.57% (6.9 mV), against the specification's 1%
+   * - utilization of the core area (the partition and the diodes)
+     - 90.1%
+     - 90.1%
+
+What was not checked: the drop counts neither the pads' own current nor IOVDD and IOVSS, which feed no cell;
+current density in the ring and straps was not checked. The bond pads' Pad.fR markers are the kit's, between its
+bond pad and its I/O cells, and the sign-off leaves them out. The stricter antenna deck ran on the chip-01 GDS,
+whose wiring below TopMetal1 is that of chip-02.
 
 Rebuild
 -------
