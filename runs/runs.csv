@@ -14,6 +14,5 @@ pnr-07,munia_core,synthesis at 67b7f2c (22969 cells),flow/settings.tcl,signoff,1
 pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,global_route,0.27,0.00,0.10,2,2,0,not routed,2258.9 x 1084.9,52.0,1274539,,
 pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.80,0.00,0.16,2,2,0,0,2258.9 x 1084.9,52.0,1274539,,
 pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.58,0.00,0.11,2,2,0,0,2258.9 x 1084.9,52.0,1274539,,
-chip-01,munia_chip,chip synthesis at 34c50c8 (core of pnr-07),flow/chip/settings.tcl,signoff,2.91,0.00,-0.95,0,0,,2312,2990.0 x 1825.0,,,,
 chip-01,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,2.91,0.00,-0.95,0,0,,2312,2349.6 x 1179.4,90.1,2496573,,
 chip-02,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.46,0.00,0.63,0,0,,0,2349.6 x 1179.4,90.1,2496573,,
