@@ -55,7 +55,7 @@ GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS) $(T
 SLEW_SDCS     := constraints/munia_core.sdc constraints/munia_chip.sdc
 CORE_SIGNOFF  := $(SIGNOFF_OUT)/munia_core
 CHIP_SIGNOFF  := $(SIGNOFF_OUT)/munia_chip
-CHIP_DEF      ?= $(BUILD)/chip/final.def
+CHIP_DEF      ?= $(CHIP_PNR_DIR)/final.def
 
 # $(call own_record,KEY,LOG,REASON): the log's last line decides. A miss sets the row KEY of the pending list to
 # REASON and fails the recipe; a pass or N/A removes the row.

@@ -12,6 +12,7 @@ from def_reader import MACROS, SRAM_REF, statements
 PLATFORM_TECH_LEF = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 CELL_LEF = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
 PAD_LEF = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef")
+BOND_PAD_LEF = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef")
 BIN_UM = 20.0
 VIA_REACH_UM = 10.0
 
@@ -57,8 +58,8 @@ class Shapes:
             for by in range(int(box[1] // BIN_UM), int(box[3] // BIN_UM) + 1):
                 self.rects[layer][(bx, by)].append(box)
 
-    def add_via(self, cut, x, y, cuts):
-        self.vias[cut][(int(x // BIN_UM), int(y // BIN_UM))].append((x, y, cuts))
+    def add_via(self, cut, x, y, cuts, reach=VIA_REACH_UM):
+        self.vias[cut][(int(x // BIN_UM), int(y // BIN_UM))].append((x, y, cuts, reach))
 
     def width_at(self, layer, x0, y0, x1, y1):
         """Widest shape that holds the whole segment, measured across it."""
@@ -81,21 +82,33 @@ class Shapes:
             bx, by = int(x // BIN_UM), int(y // BIN_UM)
             for dx in (-1, 0, 1):
                 for dy in (-1, 0, 1):
-                    for vx, vy, cuts in self.vias[cut].get((bx + dx, by + dy), []):
+                    for vx, vy, cuts, reach in self.vias[cut].get((bx + dx, by + dy), []):
                         distance = math.hypot(vx - x, vy - y)
-                        if distance <= VIA_REACH_UM and (best is None or distance < best[0]):
+                        if distance <= reach and (best is None or distance < best[0]):
                             best = (distance, cuts)
         return None if best is None else best[1]
 
 
 # A via drawn by rectangles rather than a via rule is not read, so its segments match no via and fail the check.
-def read_via_cuts(words):
+# A via rule's metal plates (the cut array with its enclosures) hold segments on its two metal layers.
+def read_via_cuts(words, units):
     text = " ".join(words)
     layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
     rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
-    if layers and rowcol:
-        return words[1], layers.group(2), int(rowcol.group(1)) * int(rowcol.group(2))
-    return words[1], None, 0
+    if not (layers and rowcol):
+        return words[1], None, 0, []
+    rows, cols = int(rowcol.group(1)), int(rowcol.group(2))
+    plates = []
+    size = re.search(r"\+ CUTSIZE (\d+) (\d+)", text)
+    spacing = re.search(r"\+ CUTSPACING (\d+) (\d+)", text)
+    enclosure = re.search(r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", text)
+    if size and spacing and enclosure and "+ ORIGIN" not in text and "+ OFFSET" not in text:
+        width = (cols * int(size.group(1)) + (cols - 1) * int(spacing.group(1))) / units
+        height = (rows * int(size.group(2)) + (rows - 1) * int(spacing.group(2))) / units
+        bottom_x, bottom_y, top_x, top_y = (int(enclosure.group(k)) / units for k in range(1, 5))
+        plates = [(layers.group(1), width / 2 + bottom_x, height / 2 + bottom_y),
+                  (layers.group(3), width / 2 + top_x, height / 2 + top_y)]
+    return words[1], layers.group(2), rows * cols, plates
 
 
 def read_special_nets(path, nets, shapes):
@@ -118,8 +131,8 @@ def read_special_nets(path, nets, shapes):
             if words[0] != "-":
                 continue
             if section == "VIAS":
-                name, cut, cuts = read_via_cuts(words)
-                via_cuts[name] = (cut, cuts)
+                name, cut, cuts, plates = read_via_cuts(words, units)
+                via_cuts[name] = (cut, cuts, plates)
             elif section == "SPECIALNETS" and words[1] in nets:
                 read_routes(words, units, via_cuts, shapes)
 
@@ -144,9 +157,13 @@ def read_routes(words, units, via_cuts, shapes):
             points.append((x, y))
             k += 4
             if k < len(words) and words[k] in via_cuts:
-                cut, cuts = via_cuts[words[k]]
+                cut, cuts, plates = via_cuts[words[k]]
                 if cut:
-                    shapes.add_via(cut, x, y, cuts)
+                    # The solver's nodes on a large array lie anywhere on its plates.
+                    reach = max([VIA_REACH_UM] + [math.hypot(half_x, half_y) for _, half_x, half_y in plates])
+                    shapes.add_via(cut, x, y, cuts, reach)
+                for plate_layer, half_x, half_y in plates:
+                    shapes.add_rect(plate_layer, x - half_x, y - half_y, x + half_x, y + half_y)
                 k += 1
             continue
         k += 1
@@ -163,8 +180,19 @@ def flush(shapes, layer, width, points):
 
 # CELL AND MACRO SUPPLY PINS
 # The solver also runs inside the supply pins of cells, pads and macros, whose shapes come from their LEF, placed
-# and oriented.
-SUPPLY_PINS = {"VDD", "VSS", "VDD!", "VDDARRAY!", "VSS!", "vdd", "vss", "iovdd", "iovss"}
+# and oriented. A supply pad's "pad" pin and the bond pad above it carry the feed from the sources on the bond pads.
+SUPPLY_PINS = {"VDD", "VSS", "VDD!", "VDDARRAY!", "VSS!", "vdd", "vss", "iovdd", "iovss", "pad"}
+
+
+def orient_rect(orient, width, height, x0, y0, x1, y1):
+    """A master's rectangle in the placed frame, whose lower left is the placement point (LEF/DEF orientations)."""
+    def point(x, y):
+        return {
+            "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+        }[orient]
+    (ax, ay), (bx, by) = point(x0, y0), point(x1, y1)
+    return min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)
 
 
 def read_supply_pins(paths, supply_pins):
@@ -222,16 +250,9 @@ def place_supply_pins(path, masters, shapes):
             else:
                 continue
             width, height = masters[words[2]]["size"]
-            for layer, x0, y0, x1, y1 in masters[words[2]]["rects"]:
-                if orient in ("N", "FN"):
-                    y0, y1 = y + y0, y + y1
-                else:
-                    y0, y1 = y + height - y1, y + height - y0
-                if orient in ("N", "FS"):
-                    x0, x1 = x + x0, x + x1
-                else:
-                    x0, x1 = x + width - x1, x + width - x0
-                shapes.add_rect(layer, x0, y0, x1, y1)
+            for layer, *rect in masters[words[2]]["rects"]:
+                x0, y0, x1, y1 = orient_rect(orient, width, height, *rect)
+                shapes.add_rect(layer, x + x0, y + y0, x + x1, y + y1)
             count += 1
     return count
 
@@ -300,7 +321,7 @@ def main():
     grid = Shapes()
     read_special_nets(args.def_file, set(nets), grid)
     pins = Shapes()
-    lefs = [CELL_LEF, PAD_LEF] + [f"{SRAM_REF}/lef/{name}.lef" for name in MACROS] + args.lef
+    lefs = [CELL_LEF, PAD_LEF, BOND_PAD_LEF] + [f"{SRAM_REF}/lef/{name}.lef" for name in MACROS] + args.lef
     masters = read_supply_pins(lefs, SUPPLY_PINS)
     placed = place_supply_pins(args.def_file, masters, pins)
 
