@@ -72,7 +72,9 @@ set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set area_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+# The target counts the cells at their routed size: the clock tree, timing repair and the hold delay cells add area.
+set routed_area [expr {$cell_area * $cell_growth + $macro_area}]
+set area_width [expr {$routed_area / $target_utilization / $core_height}]
 
 proc row_width {roles} {
   global role_inst macro_spacing
@@ -103,10 +105,19 @@ set core_width [expr {max($area_width, $row_bound)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
-puts [format "floorplan: cells %.0f um2 (at scan size), macros %.0f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, %.1f%% utilization; width by area %.1f um, by rows %.1f um" \
-  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  $area_width $row_bound]
+# Where the macro rows set the width, the core gives up whole rows instead, down to the nearest count that meets
+# the target at the routed size.
+if {$row_bound > $area_width} {
+  set rows [expr {min($rows, int(round($routed_area / $target_utilization / $core_width / $row_height)))}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+}
+
+puts [format "floorplan: cells %.0f um2 (at scan size), %.0f um2 routed at a growth of %.2f; macros %.0f um2" \
+  $cell_area [expr {$cell_area * $cell_growth}] $cell_growth $macro_area]
+puts [format "floorplan: core %.2f x %.2f um (%d rows), %.1f%% utilization at scan size, %.1f%% at the routed size; width by area %.1f um, by rows %.1f um" \
+  $core_width $core_height $rows [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $routed_area / ($core_width * $core_height)}] $area_width $row_bound]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -50,7 +50,8 @@ set results [expr {[info exists ::env(PNR_RESULTS)] ? $::env(PNR_RESULTS) : "bui
 
 # FLOORPLAN
 set target_utilization 0.53
-set die_height 1100.0
+set die_height 1100.0              ;# the most that the pads leave; the core comes down from it when the macro rows set the width
+set cell_growth 1.13               ;# standard-cell area from the scan-size estimate to the routed core (pnr-08: 482,451 / 427,191 um2)
 set core_margin 5.0                ;# pin and rail clearance inside the die
 set row_height 3.78
 set site_width 0.48
