@@ -90,10 +90,9 @@ chip-diodes: $(CHIP_PNR_DIR)/3_diodes.odb
 chip-route: $(CHIP_PNR_DIR)/4_route.odb
 chip-final: $(CHIP_PNR_DIR)/final.odb
 
-# The core's views and layout are the core flow's to build: they are read here, never remade.
+# The core's abstract and GDS are prerequisites, so a new core layout redoes the chip from its floorplan.
 $(CHIP_PNR_DIR)/1_floorplan.odb: flow/chip/floorplan.tcl flow/chip/ring.tcl $(CHIP_COMMON) doc/pad_order.rst \
-    $(CHIP_SYNTH_NETLIST)
-	@test -f $(CORE_LEF) || { echo "no core abstract at $(CORE_LEF)"; exit 1; }
+    $(CHIP_SYNTH_NETLIST) $(CORE_LEF)
 	$(CHIP_STEP)
 	@grep "^die\|^core partition" $(CHIP_PNR_DIR)/logs/1_floorplan.log
 
@@ -119,8 +118,7 @@ CHIP_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(
 .PHONY: chip-gds
 chip-gds: $(CHIP_PNR_DIR)/final.gds
 
-$(CHIP_PNR_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb
-	@test -f $(CORE_GDS) || { echo "no core layout at $(CORE_GDS)"; exit 1; }
+$(CHIP_PNR_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb $(CORE_GDS)
 	klayout -zz -r flow/chip/def2gds.py -rd design=$(CHIP_PNR_DIR)/final.def -rd map=$(KIT_KLAYOUT)/tech/sg13g2.map \
 	    -rd lefs="$(CHIP_LEFS)" -rd cells="$(CHIP_CELLS)" -rd blocks=$(abspath $(CORE_GDS)) -rd out=$@ \
 	    > $(CHIP_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(CHIP_PNR_DIR)/logs/gds.log; exit 1; }
