@@ -50,28 +50,29 @@ GATE_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 # OWN_TOP = munia_chip runs the benches on the chip's netlist, whose OWN_NETLIST then names the core's netlist too.
 OWN_TOP       ?= munia_core
 TOP_MODELS     = $(if $(filter munia_chip,$(OWN_TOP)),+define+DUT_MODULE=munia_chip +define+CORE=dut.u_core \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v)
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v tb/gate/bondpad_70x70.v)
 GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS) $(TOP_MODELS)
 SLEW_SDCS     := constraints/munia_core.sdc constraints/munia_chip.sdc
 CORE_SIGNOFF  := $(SIGNOFF_OUT)/munia_core
 CHIP_SIGNOFF  := $(SIGNOFF_OUT)/munia_chip
 CHIP_DEF      ?= $(CHIP_PNR_DIR)/final.def
 
-# $(call own_record,KEY,LOG,REASON): the log's last line decides. A miss sets the row KEY of the pending list to
+# $(call own_record,KEY,LOG,REASON): the log's last verdict line decides (the simulator may print its warning
+# summary after the bench's verdict); a log without one fails. A miss sets the row KEY of the pending list to
 # REASON and fails the recipe; a pass or N/A removes the row.
 define own_record
-last="$$(tail -n 1 $(2))"; echo "$$last"; \
+last="$$(grep -E '^(PASS|FAIL|N/A|BENCH PASS|BENCH FAIL)' $(2) | tail -n 1)"; echo "$${last:-no verdict line in $(2)}"; \
 case "$$last" in \
   PASS*|N/A*|"BENCH PASS") python3 scripts/pending.py $(PENDING) $(1) ;; \
   *) python3 scripts/pending.py $(PENDING) $(1) "$(3)"; exit 1 ;; \
 esac
 endef
 
-.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-bad \
+.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad \
         own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
         own-grid-current-chip own-grid-current-bad
 
-own-checks: own-scan own-reset-x own-bist own-utilization own-flat-timing own-clock-slew own-grid-current
+own-checks: own-scan own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current
 
 own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad
 
@@ -123,12 +124,18 @@ own-reset-x-bad:
 
 # MEMORY BIST
 # The clean run, then one A_DOUT bit of each two-port macro stuck at 0 and at 1, which must fail that macro alone.
+# BIST_NAME names the folder and the pending key; own-bist-chip runs the same bench at the chip's pads, on the chip's
+# final netlist with the core's.
+BIST_NAME ?= bist
 own-bist:
-	@mkdir -p $(OWN_DIR)/bist
+	@mkdir -p $(OWN_DIR)/$(BIST_NAME)
 	$(GATE_SIM) $(OWN_NETLIST) tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 \
-	  > $(OWN_DIR)/bist/bist.log 2>&1 || true
-	@grep '^bist' $(OWN_DIR)/bist/bist.log || true
-	@$(call own_record,own_bist,$(OWN_DIR)/bist/bist.log,$$(grep -m1 '^FIGURE bist_runs_wrong' $(OWN_DIR)/bist/bist.log | cut -d' ' -f3) of 13 runs wrong and the clean run took $$(grep -m1 '^FIGURE bist_cycles' $(OWN_DIR)/bist/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/bist/bist.log)
+	  > $(OWN_DIR)/$(BIST_NAME)/bist.log 2>&1 || true
+	@grep '^bist' $(OWN_DIR)/$(BIST_NAME)/bist.log || true
+	@$(call own_record,own_$(BIST_NAME),$(OWN_DIR)/$(BIST_NAME)/bist.log,$$(grep -m1 '^FIGURE bist_runs_wrong' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) of 13 runs wrong and the clean run took $$(grep -m1 '^FIGURE bist_cycles' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/$(BIST_NAME)/bist.log)
+
+own-bist-chip:
+	$(MAKE) own-bist OWN_TOP=munia_chip BIST_NAME=bist_chip OWN_NETLIST="$(CHIP_PNR_DIR)/final.v $(OWN_NETLIST)"
 
 # A capture register of coef0 has its data pin tied low, so the clean run must report coef0.
 own-bist-bad:
