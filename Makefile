@@ -4,6 +4,13 @@ ROOT  := $(CURDIR)
 BUILD := build
 THREADS ?= 8
 
+# CONTENT, NOT DATES
+# A checkout gives files new dates. Before make compares dates, each committed file whose content is the one that
+# make last saw gets that date back, so only a change of content redoes a stage.
+ifeq ($(MAKELEVEL),0)
+CONTENT_DATES := $(shell mkdir -p $(BUILD) && python3 scripts/content_dates.py $(BUILD)/content_dates.json)
+endif
+
 include tools/tools.mk
 include mk/sim.mk
 include mk/synth.mk
