@@ -50,6 +50,17 @@ foreach port [get_ports {fr_valid fr_pair[*] fr_sym[*] spi_mosi}] {
   insert_buffer -net [$port_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name ${stem}hold -net_name ${stem}held
 }
 
+# RESET INPUT
+# In shift and capture the bypass muxes take rst_n straight to every register's reset, against clk behind the test
+# clock muxes, and sign-off read 0.53 ns of removal missing on the SPI registers at the slow corner (0.29 ns at the
+# fast one). Two delay cells ahead of the reset tree add about 1.1 ns (0.5 ns fast). In operation rst_n reaches only
+# the reset synchronizers, within one core cycle.
+foreach stage {1 2} {
+  set port_net [[$block findBTerm rst_n] getNet]
+  insert_buffer -net [$port_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name rst_n_hold$stage \
+    -net_name rst_n_held$stage
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

@@ -238,6 +238,13 @@ foreach order $chains {
       $output connect $net
     }
   }
+  # Each chain leaves through a buffer of its own, so that the port never shares the last register's net with logic.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+  $buffer setLocation {*}[[lindex $order end] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm X] connect $net
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   $port disconnect
