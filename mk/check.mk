@@ -10,11 +10,12 @@ ci: ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
 ci-descriptions:
 	python3 scripts/design_json.py --check
 
+# From the RTL freeze on, the core's bench runs with coverage.
 ci-function: chip-views
-	signoff run signoff/munia_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
-	signoff run signoff/munia_core.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_core_function
+	signoff run signoff/munia_chip.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
+	signoff run signoff/munia_core.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_core_function
 
-ci-own: model-test engine-bench
+ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad
 
 ci-layout: place pnr-ci
 
@@ -68,13 +69,13 @@ case "$$last" in \
 esac
 endef
 
-.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad \
+.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad \
         own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
         own-grid-current-chip own-grid-current-bad
 
 own-checks: own-scan own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current
 
-own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad
+own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad
 
 # SCAN SHIFT
 # Each chain's length comes from the layout's DEF; the netlist must shift a pattern through it in exactly as many
@@ -180,6 +181,14 @@ own-utilization:
 	python3 scripts/core_utilization.py $(OWN_DEF) > $(OWN_DIR)/utilization.log 2>&1 || true
 	@head -n 1 $(OWN_DIR)/utilization.log
 	@$(call own_record,own_core_utilization,$(OWN_DIR)/utilization.log,$$(tail -n 1 $(OWN_DIR)/utilization.log | sed 's/^FAIL [^:]*: //') in $(OWN_DEF))
+
+# The placed cells of the floorplan check's bad case fill a third of its core.
+own-utilization-bad:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/core_utilization.py tests/cases/floorplan_bad.def > $(OWN_DIR)/utilization_bad.log 2>&1 || true
+	@tail -n 1 $(OWN_DIR)/utilization_bad.log
+	@grep -q '^FAIL core utilization: 32.7%' $(OWN_DIR)/utilization_bad.log \
+	  || { echo "own-utilization-bad: the sparse core passed"; exit 1; }
 
 # GRID CURRENT DENSITY
 # The segment currents of sign-off's IR-drop runs against the technology LEF's DC limits, at both levels.

@@ -10,7 +10,7 @@ FILLERS = ("sg13g2_fill", "sg13g2_decap")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of 53%% that pass")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="points either side of 53%% that pass, so that the figure rounds to 53")
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
