@@ -69,13 +69,13 @@ case "$$last" in \
 esac
 endef
 
-.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad \
+.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad own-io-drop own-io-drop-bad \
         own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
         own-grid-current-chip own-grid-current-bad
 
-own-checks: own-scan own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current
+own-checks: own-scan own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current own-io-drop
 
-own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad
+own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad own-io-drop-bad
 
 # SCAN SHIFT
 # Each chain's length comes from the layout's DEF; the netlist must shift a pattern through it in exactly as many
@@ -206,6 +206,22 @@ own-grid-current-chip:
 	  > $(OWN_DIR)/grid_chip.log 2>&1 || true
 	@grep -v '^FIGURE' $(OWN_DIR)/grid_chip.log | head -n -1 || true
 	@$(call own_record,own_grid_current_chip,$(OWN_DIR)/grid_chip.log,$$(tail -n 1 $(OWN_DIR)/grid_chip.log | sed 's/^FAIL [^:]*: //'))
+
+# I/O SUPPLY DROP
+# The output pads' charging current at the board load along the ring's abutted IOVDD and IOVSS rails, fed at the
+# I/O supply pads; sign-off's drop covers only VDD and VSS.
+own-io-drop:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/io_supply_drop.py $(CHIP_DEF) $(CHIP_SDC) > $(OWN_DIR)/io_drop.log 2>&1 || true
+	@grep -v '^FIGURE' $(OWN_DIR)/io_drop.log | head -n -1 || true
+	@$(call own_record,own_io_supply_drop,$(OWN_DIR)/io_drop.log,$$(tail -n 1 $(OWN_DIR)/io_drop.log | sed 's/^FAIL [^:]*: //'))
+
+own-io-drop-bad:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/io_supply_drop.py $(CHIP_DEF) tests/cases/io_drop/heavy_load.sdc > $(OWN_DIR)/io_drop_bad.log 2>&1 || true
+	@tail -n 1 $(OWN_DIR)/io_drop_bad.log
+	@grep -q '^FAIL I/O supply drop: iovdd func at' $(OWN_DIR)/io_drop_bad.log \
+	  || { echo "own-io-drop-bad: the heavy board load passed"; exit 1; }
 
 own-grid-current-bad:
 	@mkdir -p $(OWN_DIR)

@@ -1,12 +1,3 @@
-"""Give each source file back the date it had when make last saw the same content.
-
-A checkout, a copy or an editor's save gives files new dates, and make redoes every stage whose inputs look newer
-than its results. Make runs this first: a file whose content equals the one recorded for it gets the recorded date
-back, so only a change of content redoes a stage. A new or changed file keeps its date and is recorded with it.
-
-usage: content_dates.py RECORD [ROOT]
-"""
-
 import hashlib
 import json
 import os
@@ -32,9 +23,11 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# A file whose content equals the one recorded for it gets the recorded date back, so that make redoes only what a
+# change of content touches. A new or changed file keeps its date and is recorded with it.
 def main():
     if len(sys.argv) not in (2, 3):
-        print(__doc__.strip().splitlines()[-1], file=sys.stderr)
+        print("usage: content_dates.py RECORD [ROOT]", file=sys.stderr)
         return 2
     record_path = sys.argv[1]
     root = sys.argv[2] if len(sys.argv) == 3 else "."
