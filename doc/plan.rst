@@ -583,14 +583,18 @@ Die and core
 The die height comes from the pad ring. The east and west edges hold 14 pads of 80 um between two 180 um corners,
 with a 5 um I/O filler between neighbouring pads, inside 70 um bond pads and a 70 um seal-ring offset on each side:
 140 + 140 + 360 + 1,120 + 65 = 1,825 um. With the pad cells, a 40 um gap to the core ring and the core's own margin,
-the core partition is about 1,100 um tall (1,084.9 um of rows in run pnr-06).
+the core partition may be up to 1,100 um tall.
 
-The core width follows from the area at 53% utilization, counting standard cells and macros over the core. The nine
-macros take 792,100 um2 (six 702.83 x 136.97 um, two 784.48 x 118.78 um, one 236.8 x 118.78 um). The first
-synthesis gave 438,000 um2 of cells at scan size, which at 53% would need a core 2,139 um wide. Row B needs more: its
-three 702.83 um macros and the 140 um gap that carries the nets between the street and the centre band take 2,249 um,
-so the core is 2,258.9 um wide and placed utilization is 51.4% (run pnr-06). The clock tree and timing repair add
-cells, and the die outline is fixed at RTL freeze from the routed core's measured area.
+The core's size follows from the area at 53% utilization, counting standard cells and macros over the core. The nine
+macros take 792,088 um2 (six 702.83 x 136.97 um, two 784.48 x 118.78 um, one 236.8 x 118.78 um). Row B sets the
+width: its three 702.83 um macros and the 140 um gap that carries the nets between the street and the centre band
+take 2,258.5 um, more than the cell area asks for. The floorplan counts the cells at their routed size (1.13 times
+the scan-size estimate, as the clock tree, timing repair and hold delay cells measured in run pnr-08) and takes the
+number of rows nearest to 53%.
+
+The outline was fixed at RTL freeze from the routed core of run pnr-09: 482,284 um2 of standard cells and
+792,088 um2 of macros in a core of 2,258.88 x 1,065.96 um (282 rows), 52.9%. The partition is 2,269.44 x 1,081.08 um
+and the die 2,990 x 1,825 um.
 
 Rows
 ~~~~
@@ -602,7 +606,7 @@ Rows run east to west. No macro is turned, since their pins are on one long edge
 
    * - Band, north to south
      - Contents
-     - Height (run pnr-06)
+     - Height (run pnr-09)
    * - Row A
      - ``u_coef0``, ``u_coef1``, ``u_coef2``, pins facing south (R0)
      - 137 um
@@ -620,7 +624,7 @@ Rows run east to west. No macro is turned, since their pins are on one long edge
      - 119 um
    * - south band
      - the bus port registers, under their pads
-     - 95 um
+     - 76 um
 
 Macros block Metal1 to Metal4 and Metal5 runs east to west, so nets cross a macro row only in its gaps. The 5 um
 slits between neighbouring macros are closed to routing below Metal5, because they overflowed.

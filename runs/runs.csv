@@ -16,3 +16,9 @@ pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.80,
 pnr-08,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.58,0.00,0.11,2,2,0,0,2258.9 x 1084.9,52.0,1274539,,
 chip-01,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,2.91,0.00,-0.95,0,0,,2312,2349.6 x 1179.4,90.1,2496573,,
 chip-02,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.46,0.00,0.63,0,0,,0,2349.6 x 1179.4,90.1,2496573,,
+pnr-09a,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.91,0.00,0.16,1,4,0,0,2258.9 x 1066.0,52.9,1274595,,
+pnr-09a,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,not read,not read,-0.53,1,4,0,not read,2258.9 x 1066.0,52.9,1274595,,
+pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,place,1.13,0.00,-0.63,not run,not run,not run,not routed,2258.9 x 1066.0,51.9,1248687,34.5,33.8
+pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,global_route,0.48,0.00,0.25,1,1,0,not routed,2258.9 x 1066.0,52.8,1272439,,
+pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.87,0.00,0.16,1,1,0,0,2258.9 x 1066.0,52.9,1274372,,
+pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.62,0.00,0.09,1,1,0,0,2258.9 x 1066.0,52.9,1274372,,
