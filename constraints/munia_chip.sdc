@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # MODE
 # TIMING_MODE is func, bist, shift or capture. The core is a hardened block here, so bist has the pins of func.
 set mode func
@@ -43,33 +41,35 @@ if {$test} {
 }
 
 # BOARD
+# Budgets at the pads count from the clock at its pad, where the board sees it. The pads' own delays and the core's
+# tree then lie inside the budget, as the core's budgets count from its clock pins.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 if {!$test} {
     # AFE BUS
     set afe_inputs [get_ports {afe_frame afe_data[*]}]
-    set_input_delay {*}[at_mean_arrival afe_clk] -max 4.5 $afe_inputs
-    set_input_delay {*}[at_mean_arrival afe_clk] -min 0.0 $afe_inputs
-    set_input_delay {*}[at_mean_arrival afe_clk] -clock_fall -add_delay -max 4.5 $afe_inputs
-    set_input_delay {*}[at_mean_arrival afe_clk] -clock_fall -add_delay -min 0.0 $afe_inputs
+    set_input_delay -clock afe_clk -max 4.5 $afe_inputs
+    set_input_delay -clock afe_clk -min 0.0 $afe_inputs
+    set_input_delay -clock afe_clk -clock_fall -add_delay -max 4.5 $afe_inputs
+    set_input_delay -clock afe_clk -clock_fall -add_delay -min 0.0 $afe_inputs
 
     # FRAMER BUS
     set framer_inputs [get_ports {fr_valid fr_pair[*] fr_sym[*]}]
-    set_input_delay {*}[at_mean_arrival fr_clk] -max 18.0 $framer_inputs
-    set_input_delay {*}[at_mean_arrival fr_clk] -min 0.0 $framer_inputs
+    set_input_delay -clock fr_clk -max 18.0 $framer_inputs
+    set_input_delay -clock fr_clk -min 0.0 $framer_inputs
 
     # SPI
     set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-    set_input_delay {*}[at_mean_arrival spi_sclk] -max 50.0 $spi_inputs
-    set_input_delay {*}[at_mean_arrival spi_sclk] -min 0.0 $spi_inputs
-    set_output_delay {*}[at_mean_arrival spi_sclk] -max 50.0 [get_ports spi_miso]
-    set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+    set_input_delay -clock spi_sclk -max 50.0 $spi_inputs
+    set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+    set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
+    set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
     # SCAN INPUTS
     # The scan flops' data pins are timed in every mode, so scan_in keeps the tester's quarter period on clk.
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] [get_ports {scan_in[*]}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
+    set_input_delay -clock clk -max [expr {0.25 * $clk_period}] [get_ports {scan_in[*]}]
+    set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
     # A chain may begin in an interface clock's domain inside the core, where scan_en holds its first flop to its
     # functional input outside test mode. One core cycle bounds that crossing, as inside the core.
     set interface_clocks [get_clocks {afe_clk fr_clk spi_sclk}]
@@ -81,10 +81,10 @@ if {!$test} {
     # In shift and capture the tester drives and strobes every pin on clk, with a quarter period each way.
     set tester_inputs [get_ports {rst_n afe_frame afe_data[*] fr_valid fr_pair[*] fr_sym[*] spi_mosi spi_cs_n scan_in[*]}]
     set tester_outputs [get_ports {spi_miso irq led_sync[*] bist_done bist_fail scan_out[*]}]
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $tester_inputs
-    set_output_delay {*}[at_mean_arrival clk] -max [expr {0.25 * $clk_period}] $tester_outputs
-    set_output_delay {*}[at_mean_arrival clk] -min 0.0 $tester_outputs
+    set_input_delay -clock clk -max [expr {0.25 * $clk_period}] $tester_inputs
+    set_input_delay -clock clk -min 0.0 $tester_inputs
+    set_output_delay -clock clk -max [expr {0.25 * $clk_period}] $tester_outputs
+    set_output_delay -clock clk -min 0.0 $tester_outputs
 }
 
 # DECODED-DATA BUS

@@ -69,13 +69,13 @@ case "$$last" in \
 esac
 endef
 
-.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad own-io-drop own-io-drop-bad \
+.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad own-io-drop own-io-drop-bad own-flat-timing-bad \
         own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
         own-grid-current-chip own-grid-current-bad
 
 own-checks: own-scan own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current own-io-drop
 
-own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad own-io-drop-bad
+own-checks-bad: own-scan-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad own-io-drop-bad own-flat-timing-bad
 
 # SCAN SHIFT
 # Each chain's length comes from the layout's DEF; the netlist must shift a pattern through it in exactly as many
@@ -159,6 +159,17 @@ own-flat-timing:
 	  sta -no_init -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/flat.log 2>&1 || true
 	@grep -A 8 '^mode ' $(OWN_DIR)/flat/flat.log || true
 	@$(call own_record,own_flat_timing,$(OWN_DIR)/flat/flat.log,$$(tail -n 1 $(OWN_DIR)/flat/flat.log | sed 's/^FAIL [^:]*: //'))
+
+# The chip's constraints with 3 ns more setup uncertainty on clk must fail.
+own-flat-timing-bad:
+	@mkdir -p $(OWN_DIR)/flat_bad
+	FLAT_LOG_DIR=$(OWN_DIR)/flat_bad FLAT_CHIP_SDC=tests/cases/flat_timing/tight_clock.sdc \
+	  FLAT_CHIP_NETLIST=$(CHIP_SIGNOFF)/layout/final.v FLAT_CORE_NETLIST=$(CORE_SIGNOFF)/layout/final.v \
+	  FLAT_CHIP_SPEF_DIR=$(CHIP_SIGNOFF)/parasitics FLAT_CORE_SPEF_DIR=$(CORE_SIGNOFF)/parasitics \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_bad/flat.log 2>&1 || true
+	@tail -n 1 $(OWN_DIR)/flat_bad/flat.log
+	@grep -q '^FAIL flat timing: setup -' $(OWN_DIR)/flat_bad/flat.log \
+	  || { echo "own-flat-timing-bad: the tight clock passed"; exit 1; }
 
 # CLOCK SLEW
 # N/A while no SDC sets set_max_transition -clock_path; with such a limit, the flat sessions' slews are judged.

@@ -116,8 +116,8 @@ read_verilog $core_netlist
 link_design munia_chip
 
 # PARASITICS
-# Read before the SDC, so that its port budgets find the mean clock arrival of the layout, and again after it, so
-# that its port loads count.
+# Read once, after the SDC, so that its port loads count. Read a second time in one session, they doubled the
+# capacitance of some of the core's nets (0.049 to 0.096 pF on one nand4 output, 1.3 ns on its path).
 proc read_parasitics {} {
   global chip_spef_dir core_spef_dir corner core_instance without_spef
   if {"chip" ni $without_spef} {
@@ -127,7 +127,6 @@ proc read_parasitics {} {
     read_spef -path $core_instance $core_spef_dir/$corner.spef
   }
 }
-read_parasitics
 
 # CONSTRAINTS
 # The chip's SDC sets clocks, board and pads. The core's SDC then adds what lies inside the core (case analysis on
