@@ -3,8 +3,6 @@ import os
 import re
 import sys
 
-import numpy
-
 from def_reader import statements
 
 PAD_LEF = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef")
@@ -110,29 +108,45 @@ def output_currents(cells, load_pf, rates):
     return currents
 
 
+def gauss(matrix, vector):
+    size = len(vector)
+    rows = [row[:] + [value] for row, value in zip(matrix, vector)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for row in range(column + 1, size):
+            factor = rows[row][column] / rows[column][column]
+            if factor:
+                for k in range(column, size + 1):
+                    rows[row][k] -= factor * rows[column][k]
+    result = [0.0] * size
+    for row in reversed(range(size)):
+        total = rows[row][size] - sum(rows[row][k] * result[k] for k in range(row + 1, size))
+        result[row] = total / rows[row][row]
+    return result
+
+
 def solve(cells, die, conductance_um, supply_master, currents):
     nodes = sorted(cells, key=lambda cell: ring_position(die, cell[2], cell[3]))
     positions = [ring_position(die, cell[2], cell[3]) for cell in nodes]
     perimeter = 2 * (die[0] + die[1])
     count = len(nodes)
-    matrix = numpy.zeros((count, count))
+    matrix = [[0.0] * count for _ in range(count)]
     for k in range(count):
         following = (k + 1) % count
         length = (positions[following] - positions[k]) % perimeter
         siemens = conductance_um / max(length, 1e-3)
-        matrix[k, k] += siemens
-        matrix[following, following] += siemens
-        matrix[k, following] -= siemens
-        matrix[following, k] -= siemens
-    feeds = [k for k, cell in enumerate(nodes) if cell[1] == supply_master]
+        matrix[k][k] += siemens
+        matrix[following][following] += siemens
+        matrix[k][following] -= siemens
+        matrix[following][k] -= siemens
+    feeds = {k for k, cell in enumerate(nodes) if cell[1] == supply_master}
     if not feeds:
         return None, None
-    loads = numpy.array([currents.get(cell[0], 0.0) for cell in nodes])
     free = [k for k in range(count) if k not in feeds]
-    drops = numpy.zeros(count)
-    drops[free] = numpy.linalg.solve(matrix[numpy.ix_(free, free)], loads[free])
-    worst = int(numpy.argmax(drops))
-    return drops[worst], nodes[worst][0]
+    drops = gauss([[matrix[i][j] for j in free] for i in free], [currents.get(nodes[i][0], 0.0) for i in free])
+    worst = max(range(len(free)), key=lambda k: drops[k])
+    return drops[worst], nodes[free[worst]][0]
 
 
 def main():
