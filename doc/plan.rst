@@ -590,7 +590,8 @@ macros take 792,088 um2 (six 702.83 x 136.97 um, two 784.48 x 118.78 um, one 236
 width: its three 702.83 um macros and the 140 um gap that carries the nets between the street and the centre band
 take 2,258.5 um, more than the cell area asks for. The floorplan counts the cells at their routed size (1.13 times
 the scan-size estimate, as the clock tree, timing repair and hold delay cells measured in run pnr-08) and takes the
-number of rows nearest to 53%.
+number of rows nearest to 53%. The south band gives up those rows, since it holds only the bus port registers
+(1% of its area in run pnr-09), so it is 76 um rather than the 100 um first planned.
 
 The outline was fixed at RTL freeze from the routed core of run pnr-09: 482,284 um2 of standard cells and
 792,088 um2 of macros in a core of 2,258.88 x 1,065.96 um (282 rows), 52.9%. The partition is 2,269.44 x 1,081.08 um
