@@ -1,5 +1,5 @@
-Chip layout, runs chip-01 and chip-02
-=====================================
+Chip layout, runs chip-01 to chip-03
+====================================
 
 These runs took the chip from its pad ring to a filled and sealed GDS with the routed core inside, and ran the
 whole sign-off on it. The netlist is the chip synthesis (``make chip-synth``): the 71 pad cells of
@@ -166,10 +166,58 @@ whole sign-off (``build/signoff/munia_chip_run5.log``, 27 minutes on four cores)
      - 90.1%
      - 90.1%
 
-What was not checked: the drop counts neither the pads' own current nor IOVDD and IOVSS, which feed no cell;
-current density in the ring and straps was not checked. The bond pads' Pad.fR markers are the kit's, between its
-bond pad and its I/O cells, and the sign-off leaves them out. The stricter antenna deck ran on the chip-01 GDS,
-whose wiring below TopMetal1 is that of chip-02.
+What was not checked in chip-02: the drop counts neither the pads' own current nor IOVDD and IOVSS, which feed no
+cell; current density in the ring and straps was not checked (both are own checks since chip-03). The bond pads'
+Pad.fR markers are the kit's, between its bond pad and its I/O cells, and the sign-off leaves them out. The
+stricter antenna deck ran on the chip-01 GDS, whose wiring below TopMetal1 is that of chip-02.
+
+Run chip-03
+-----------
+
+Run chip-03 has the core of run pnr-09, the 53% floorplan of the RTL freeze: the partition is 2,269.44 x 1,081.08 um
+and sits at (360.48, 372.12) um in the same 2,990 x 1,825 um die, which leaves 9.7 um more between it and the north
+and south pads. The chip's routing is 16,649 um of wire and 228 vias with no router violation, beside the same 43
+diodes. The chip's budgets now count from the clock at its pad, as the core's count from its pins. With the mean
+clock arrival at the registers, flat timing failed setup by 0.219 ns on the falling-edge half of the AFE bus
+(``afe_data[2]`` to ``u_core/u_afe.rise_data_q[2]``, slow corner), which the chip's own run passed by 1.089 ns:
+the chip's run finds the registers at the core's clock pins and flat timing behind the core's tree, 1.46 ns later
+for a falling ``afe_clk``, and the core's hold delay cells for its pin budgets then came on top.
+
+Its whole sign-off on commit 95a425d (``signoff run signoff/munia_chip.toml -j 4 --record``, 38 minutes) gave::
+
+    PASS  slack        72 of 72 items passed
+    PASS  lvs          23 of 23 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.46108 % (at most 1), 5.53 mV; drop/VSS: 0.57975 % (at most 1), 6.96 mV
+    PASS  mutants      2 of 2 items passed
+            all: 86.667 % (at least 85), 26 of 30 caught; control: 85 % (at least 70), 17 of 20 caught
+    PASS  drc          3 of 3 items passed
+            note: not counted: 969 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    PASS  levels       1 of 1 items passed
+    figures: ... power_mw=67.123 period_ns=7.142 setup_slack_ns=1.0892 hold_slack_ns=0.72281 ...
+    SIGNOFF PASS munia_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks on chip-03 (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, both levels' final netlists and parasitics, four modes, slow and fast corners
+     - met, setup +0.620 ns, hold +0.061 ns (the AFE bus's falling half at the fast corner)
+   * - memory BIST at the chip's pads, clean and with 12 stuck read bits
+     - clean run done in 2,570 cycles; each stuck bit raises ``bist_fail`` and its macro's result bit alone
+   * - grid current density, ring and straps, against the DC limits of the technology LEF
+     - 8.4% at most (TopMetal1, VSS)
+   * - drop of the I/O supply rails, outputs charging 10 pF at their worst toggle rates
+     - 0.130 mV (0.0039% of 3.3 V) at ``dd_data[2]``
+   * - the stricter copy of the kit's antenna deck (a diode counts only where a lower metal joins it), whole GDS
+     - no marker (20 minutes)
+
+The survivors of the chip's mutant draw (an unreset output-FIFO entry and AFE read sample, the AFE FIFO's first
+synchronizer stage, the lane adder's engine-clear condition, the add-compare-select fill flag, the scheduler's
+slot on engine clear and the coefficient access's lane compare) are the same as in chip-02's run.
 
 Rebuild
 -------

@@ -22,3 +22,4 @@ pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,place,1.1
 pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,global_route,0.48,0.00,0.25,1,1,0,not routed,2258.9 x 1066.0,52.8,1272439,,
 pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.87,0.00,0.16,1,1,0,0,2258.9 x 1066.0,52.9,1274372,,
 pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.62,0.00,0.09,1,1,0,0,2258.9 x 1066.0,52.9,1274372,,
+chip-03,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.09,0.00,0.72,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
