@@ -103,6 +103,38 @@ Ports
      - ``clk``
      - the last BIST run found a fault in some macro
 
+Timing at the pins
+------------------
+
+Each budget counts from the clock edge at its own pin, as the board sees it. The pads' delays and the core's clock
+tree lie inside the budget. The board drives every input through a buffer of drive 4 at most and loads every
+output with 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget
+   * - ``afe_data[3:0]``, ``afe_frame``
+     - each edge of ``afe_clk`` (50 MHz)
+     - valid from 4.5 ns after the edge until the next edge
+   * - ``fr_valid``, ``fr_pair[1:0]``, ``fr_sym[4:0]``
+     - rising ``fr_clk`` (25 MHz)
+     - valid from 18 ns after the edge until the next rising edge
+   * - ``dd_data[3:0]``
+     - rising ``dd_clk`` (35 MHz, forwarded)
+     - valid 12 ns before the edge, held until the edge
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising ``spi_sclk`` (10 MHz)
+     - valid from 50 ns after the edge until the next rising edge
+   * - ``spi_miso``
+     - rising ``spi_sclk``
+     - valid 50 ns before the next rising edge, held until that edge
+   * - test pins in shift and capture
+     - rising ``clk`` (25 MHz)
+     - inputs valid from 10 ns after the edge, outputs valid 10 ns before the next edge
+
 SPI frames
 ----------
 
