@@ -326,7 +326,7 @@
         logic [31:0] value;
         logic [31:0] fields [7'h16];
         int          coefficient;
-        watchdog_cycles = 320000;
+        watchdog_cycles = 360000;
         power_up();
 
         // reset values
@@ -516,8 +516,13 @@
         coef_done_cycle();
         reg_write(REG_FFE_REF, regs.read(REG_FFE_REF));
         start_engine();
-        traffic(24, 4'hF, 0);
+
+        // pair 0 alone after the reset must release at its symbols 63 and 79, as if the other pairs ran
+        traffic(80, 4'h1, 0);
+        traffic(24, 4'hE, 0);
         drain();
+        if (decoded[0] != 32)
+            fail($sformatf("spi: pair 0 running alone decoded %0d symbols, expected 32", decoded[0]));
         check_counts("spi: after the held reads");
         check_coefficients("spi: after the held reads");
 
@@ -530,6 +535,40 @@
         u_dd.restart();
         #(200.0);
         reg_expect(REG_ID, 32'h4D52_0001, 32'hFFFF_FFFF, "spi: ID after clk runs again");
+
+        // the AFE FIFO filled while clk is stopped, twice, with the FIFO's pointers one word apart between the two
+        stopped_clock_words("spi: eight AFE words with clk stopped");
+        traffic(1, 4'h1, 0);
+        stopped_clock_words("spi: eight AFE words with clk stopped, one word later");
+        check_coefficients("spi: after the words sent with clk stopped");
+    endtask
+
+    // EIGHT AFE WORDS WITH clk STOPPED
+    // The AFE FIFO holds eight words, so two words of each pair sent while clk is held low must all reach the
+    // sample buffers once it runs again and make two passes of each pair, with no framer symbol.
+    task automatic stopped_clock_words(string what);
+        int       sample [4][2];
+        int       unused;
+        bit [3:0] nibble [4][2];
+        while (!(u_afe.idle() && u_fr.idle()))
+            @(posedge clk);
+        wait_cycles(200);
+        clk_stopped = 1;
+        for (int k = 0; k < 2; k++)
+            for (int p = 0; p < 4; p++) begin
+                channel_sample(p, sample[p][k], unused, nibble[p][k]);
+                u_afe.push(2'(p), sample[p][k], cycle, 4, 0);
+            end
+        while (!u_afe.idle())
+            @(negedge afe_clk);
+        #(100.0);
+        clk_stopped = 0;
+        u_dd.restart();
+        wait_cycles(300);
+        for (int p = 0; p < 4; p++)
+            for (int k = 0; k < 2; k++)
+                reference_pass(p, sample[p][k], symbol_taken(p), nibble[p][k]);
+        check_counts(what);
     endtask
 
     // COEFFICIENT READ DONE, CYCLE BY CYCLE
@@ -539,7 +578,8 @@
     // cycle in which COEF_CMD reads idle. From that cycle COEF_DATA must hold the new word, and in the cycle
     // before it the word of the previous read. The sweep presets word 15 to 1.0 only while FFE_REF is 15, so
     // the trials alternate FFE_REF between 15 and 14 and each read returns the other word than the one before.
-    int done_trials = 0;
+    int  done_trials = 0;
+    real held_read_delay = 0;           // cycles from the 48th edge of the release to the read's eighth edge
 
     function automatic logic [31:0] held_read_word(int trial);
         return (trial % 2 == 0) ? 32'h40_0000 : 32'h0;
@@ -547,6 +587,7 @@
 
     task automatic held_read_trial(int offset, logic [6:0] address, output logic [31:0] value);
         realtime start;
+        realtime released;
         u_spi.write(REG_CTRL, 32'h1);
         u_spi.write(REG_FFE_REF, (done_trials % 2 == 0) ? 32'd15 : 32'd14);
         u_spi.write(REG_COEF_CMD, 32'h1);
@@ -554,7 +595,9 @@
         #(1.0);
         start = $realtime;
         u_spi.write(REG_CTRL, 32'h0);
+        released = u_spi.last_edge_time;
         #(start + 5350.0 + real'(offset) * period_ns - $realtime);
+        held_read_delay = ($realtime + u_spi.edge_offset_ns(8) - released) / period_ns;
         u_spi.read(address, value);
         wait_cycles(300);
         done_trials++;
@@ -565,6 +608,7 @@
         int          busy_at;
         int          idle_at;
         int          middle;
+        real         done_delay;
         done_trials = 0;
         u_spi.write(REG_COEF_ADDR, 32'h030F);
         busy_at = -32;
@@ -583,7 +627,15 @@
             else
                 idle_at = middle;
         end
+
+        // The read is served in cycle 15 of slot 3, 184 cycles after the first edge out of reset, which comes
+        // within five cycles of the release's 48th edge. A read samples within four cycles of its eighth edge, so a
+        // slot out of place moves the first idle read out of this window by a whole slot.
         held_read_trial(idle_at, REG_COEF_DATA, value);
+        done_delay = held_read_delay;
+        if (done_delay < 182.0 || done_delay > 196.0)
+            fail($sformatf("spi: the held read of pair 3 word 15 was done %0.1f cycles after the release, not in slot 3 (182 to 196)",
+                           done_delay));
         if (value !== held_read_word(done_trials - 1))
             fail($sformatf("spi: COEF_DATA reads %08h in the first cycle that COEF_CMD reads idle, expected %08h", value,
                            held_read_word(done_trials - 1)));
@@ -591,7 +643,8 @@
         if (value !== held_read_word(done_trials - 2))
             fail($sformatf("spi: COEF_DATA reads %08h in the last busy cycle, expected the previous read's %08h", value,
                            held_read_word(done_trials - 2)));
-        note($sformatf("spi: held reads done %0d cycles into the trial window", idle_at + 32));
+        note($sformatf("spi: held reads done %0d cycles into the trial window, %0.1f cycles after the release",
+                       idle_at + 32, done_delay));
         u_spi.write(REG_CTRL, 32'h1);
     endtask
 

@@ -71,9 +71,9 @@ module spi_master (
         frame({1'b1, address, 8'h00, 32'h0}, 48, value);
     endtask
 
-    // time from the start of a frame to its 48th edge
-    function automatic real edge_offset_ns();
-        return 48.0 * 2.0 * half_ns - half_ns;
+    // time from the start of a frame to its nth rising edge, the 48th unless told
+    function automatic real edge_offset_ns(int number = 48);
+        return real'(number) * 2.0 * half_ns - half_ns;
     endfunction
 
 endmodule
