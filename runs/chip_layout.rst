@@ -197,6 +197,13 @@ Its whole sign-off on commit 95a425d (``signoff run signoff/munia_chip.toml -j 4
     figures: ... power_mw=67.123 period_ns=7.142 setup_slack_ns=1.0892 hold_slack_ns=0.72281 ...
     SIGNOFF PASS munia_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+After the bench gained the checks for three of the mutant survivors, both levels ran again with the release bars on
+commit 4cb5198 (``--release``, 18 and 20 minutes on eight cores)::
+
+    SIGNOFF PASS munia_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed (chip draw: 27 of 30, 19 of 20; survivors 2, 20, 22, 96)
+    SIGNOFF PASS munia_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
 The project's own checks on chip-03 (``make own-checks``):
 
 .. list-table::
@@ -215,9 +222,8 @@ The project's own checks on chip-03 (``make own-checks``):
    * - the stricter copy of the kit's antenna deck (a diode counts only where a lower metal joins it), whole GDS
      - no marker (20 minutes)
 
-The survivors of the chip's mutant draw (an unreset output-FIFO entry and AFE read sample, the AFE FIFO's first
-synchronizer stage, the lane adder's engine-clear condition, the add-compare-select fill flag, the scheduler's
-slot on engine clear and the coefficient access's lane compare) are the same as in chip-02's run.
+The survivors of the chip's mutant draw in the first run of chip-03 were those of chip-02. The bench now catches
+three of them, and ``tb/README.rst`` gives why the other four change no output.
 
 Rebuild
 -------
