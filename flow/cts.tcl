@@ -126,9 +126,10 @@ global_connect
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
-# Port budgets count from the registers' mean clock arrival, which exists only now.
+# The constraints again, now with every clock counted through its tree.
 set ::clock_tree_built 1
 read_sdc $design_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/7_cts_skew.rpt
 report_worst_slack -max

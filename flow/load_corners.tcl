@@ -11,6 +11,14 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 read_sdc $design_sdc
+
+# CLOCKS THROUGH THE TREE
+# Once the tree is built, every stage and every timing view counts each clock through it, as sign-off does. With
+# ideal clocks the repairs and the views leave out the tree's insertion delay, about 0.7 ns at the fast corner at
+# the core's pins, by which the views read hold at the chip that much too well.
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
