@@ -160,7 +160,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO ON THE ROUTED DATABASE
 set eco_setup_margin 0.05
-set eco_hold_margin 0.15             ;# input ports count from their clock pins, where sign-off read 0.07 ns less hold
+set eco_hold_margin 0.15             ;# sign-off read 0.03 ns less hold at the fast corner than the flow (run pnr-10)
 
 # ROUTER HOOKS
 # Options that only the router in use takes stand in a file of its own; without it the stages run on plain commands.
