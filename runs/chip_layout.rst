@@ -1,4 +1,4 @@
-Chip layout, runs chip-01 to chip-03
+Chip layout, runs chip-01 to chip-04
 ====================================
 
 These runs took the chip from its pad ring to a filled and sealed GDS with the routed core inside, and ran the
@@ -224,6 +224,36 @@ The project's own checks on chip-03 (``make own-checks``):
 
 The survivors of the chip's mutant draw in the first run of chip-03 were those of chip-02. The bench now catches
 three of them, and ``tb/README.rst`` gives why the other four change no output.
+
+Run chip-04
+-----------
+
+Run chip-04 has the core of run pnr-10, whose layout stages and timing views count the clocks through the core's
+tree (``runs/pnr-10.rst``). The views of pnr-09 had left the tree out, so chip-03 read the core's interface through
+arcs without its insertion delay: hold at the AFE inputs +0.723 ns where flat timing read +0.061 ns. The chip's
+floorplan, ring and routing scripts are unchanged; the core's abstract differs only in its antenna areas, and the
+chip's DEF is that of chip-03 (16,650 um of wire, 228 vias, no router violation).
+
+Its whole sign-off on commit 0675f7c (``signoff run signoff/munia_chip.toml -j 8 --record``, 24 minutes) gave
+SIGNOFF PASS with 30 checks (``setup_slack_ns=1.6637 hold_slack_ns=0.46393 power_mw=67.186``, drop 0.58%, DRC with
+the same 969 Pad.fR markers inside the pads not counted, LVS 23 of 23, levels passed). The worst setup is
+``afe_data[0]`` at the slow corner and the worst hold ``afe_frame`` at the fast corner, both at the core's AFE
+inputs. Flat timing across both levels (``make own-flat-timing``) gives setup +0.804 ns and hold +0.142 ns, both
+inside the core, and at those two inputs +1.68 ns and +0.44 ns: views and flat timing now agree at the interface
+within 0.03 ns.
+
+Both levels then ran with the release bars on commit 823cfb6 (``--release``, 18 and 26 minutes on eight cores)::
+
+    SIGNOFF PASS munia_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS munia_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The survivors of the chip's mutant draw are those of chip-03 (2, 20, 22 and 96).
+
+The project's own checks on pnr-10 and chip-04 all pass (``runs/own_checks.txt``): scan shift through the four
+chains, no unknown control output after reset, memory BIST with the twelve stuck read bits at the core and at the
+chip's pads, utilization 53.2%, flat timing, grid current density 9.6% (core) and 8.4% (ring and straps), and the
+I/O supply drop 0.0039%. The stricter antenna deck was not run again on the chip-04 GDS: the chip's wiring is
+that of chip-03, and the core's antenna repair is the flow's own, checked by sign-off's antenna check.
 
 Rebuild
 -------

@@ -63,3 +63,10 @@ the whole number of 3.78 um rows nearest to 53%, 282 rows or 1,065.96 um, which 
 The die's height is set by the 14 pads of the east and west edges with their 5 um fillers, and its width by the
 partition, the 40 um ring gap, the 180 um corners and the 140 um for the bond pads and seal ring on each side. The partition sits
 at (360.48, 372.12) um in the die. The plan's estimate before synthesis was a core of about 2,230 x 1,100 um.
+
+Later layout
+------------
+
+Run pnr-10 (``runs/pnr-10.rst``) left the floorplan, and so the core and die outline above, as they were. Its
+stages after the clock tree count the clocks through the tree, and the repairs brought the standard cells to
+488,934 um2, 53.2% of the core with the macros.

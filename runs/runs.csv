@@ -23,3 +23,7 @@ pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,global_ro
 pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.87,0.00,0.16,1,1,0,0,2258.9 x 1066.0,52.9,1274372,,
 pnr-09,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.62,0.00,0.09,1,1,0,0,2258.9 x 1066.0,52.9,1274372,,
 chip-03,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.09,0.00,0.72,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+pnr-10,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,global_route,0.41,0.00,0.26,0,0,0,not routed,2258.9 x 1066.0,53.0,1275528,,
+pnr-10,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.72,0.00,0.17,0,0,0,0,2258.9 x 1066.0,53.2,1281022,,
+pnr-10,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.80,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.2,1281022,,
+chip-04,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.66,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
