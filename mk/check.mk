@@ -374,6 +374,27 @@ clock-figures-bad:
 	  || { echo "clock-figures-bad: the missing parasitics passed"; exit 1; }
 	@echo "clock-figures-bad: the missing parasitics fail as they must"
 
+# MACRO PINS PER MODE
+# Worst setup (slow) and hold (fast) slack at each SRAM's functional and BIST inputs in func and in bist, from the
+# core's sign-off layout, to show what the BIST case analysis changes there. A record for the integration notes; no
+# limit binds it. A session that stops fails the target.
+.PHONY: macro-pin-slack
+MACRO_PIN_DIR := $(OWN_DIR)/macro_pin_slack
+macro-pin-slack:
+	@mkdir -p $(MACRO_PIN_DIR)
+	@for mode in func bist; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  MODE=$$mode CORNER=$$corner NETLIST=$(CORE_SIGNOFF)/layout/final.v SPEF=$(CORE_SIGNOFF)/parasitics/$$corner.spef \
+	    CORE_SDC=constraints/munia_core.sdc sta -no_init -no_splash -exit scripts/macro_pin_slack.tcl \
+	    > $(MACRO_PIN_DIR)/$$mode.$$corner.log 2>&1 || { tail -n 5 $(MACRO_PIN_DIR)/$$mode.$$corner.log; exit 1; }; \
+	  grep -q '^'$$mode' ' $(MACRO_PIN_DIR)/$$mode.$$corner.log || { echo "no table in $$mode.$$corner.log"; exit 1; }; \
+	done; done
+	@grep -h -E '^(mode|func|bist) ' $(MACRO_PIN_DIR)/func.*.log $(MACRO_PIN_DIR)/bist.*.log | awk 'NR == 1 || $$1 != "mode"' \
+	  > $(MACRO_PIN_DIR)/table.txt
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  if diff <(grep '^func ' $(MACRO_PIN_DIR)/func.$$corner.log | cut -c8-) <(grep '^bist ' $(MACRO_PIN_DIR)/bist.$$corner.log | cut -c8-) \
+	    > /dev/null; then echo "$$corner: func and bist give the same slack at every macro input"; \
+	  else echo "$$corner: func and bist differ at the macro inputs"; fi; done | tee $(MACRO_PIN_DIR)/summary.txt
+
 # TIMING REPORTS
 # Setup and hold of the chip flat through the core in every mode at the slow, typical and fast corners, from both
 # levels' sign-off layouts: a full report for each mode and corner, the summary table, and one excerpt per mode
