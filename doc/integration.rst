@@ -4,7 +4,8 @@ Munia-RX integration notes
 ``munia_core`` is the hardened partition of Munia-RX. It holds all clocks, resets and logic cells and the nine SRAMs,
 and it is signed off by itself (run pnr-11). ``munia_chip`` places it once, as ``u_core`` with no parameter override
 (so ``LANES`` is 4), inside the 72-site pad ring with seal ring and fill (run chip-05). The chip adds no logic beyond
-the pads and 43 antenna diodes. Both levels gave SIGNOFF PASS with the release bars on commit f2bbd0d.
+the pads and 43 antenna diodes. Both levels gave SIGNOFF PASS with the release bars on commit f2bbd0d, and again in
+the run of release 1.0 (commit 4dbbbe1, a clean checkout that rebuilt both layouts exactly).
 
 We hand over the views of both levels, the pad-order table and the reports below. Figures in these notes come from
 runs pnr-11 and chip-05 unless a row names another run.

@@ -30,3 +30,5 @@ chip-04,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/ch
 pnr-11,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,eco,0.74,0.00,0.17,0,0,0,0,2258.9 x 1066.0,53.2,1281027,34.5,33.8
 pnr-11,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0.84,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.2,1281027,34.5,33.8
 chip-05,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+release-1.0,munia_core,synthesis in a clean checkout of 4dbbbe1 (22960 cells; as pnr-11),flow/settings.tcl,signoff,0.84,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.2,1281027,34.5,33.8
+release-1.0,munia_chip,chip synthesis in a clean checkout of 4dbbbe1 (as chip-05),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
