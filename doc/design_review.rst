@@ -45,7 +45,9 @@ First round
      - Reads on port A into the capture register, writes on port B, in every element; the untested circuits are listed.
      - ``make own-bist``: BIST on the routed core's netlist of pnr-11, then one ``A_DOUT`` bit forced stuck at 0 and
        at 1 on each two-port macro; all 12 raise ``bist_fail`` and only that macro's bit. ``make own-bist-chip``: the
-       same 13 runs at the pads of chip-05, on the chip's netlist with the core's; same result.
+       same 13 runs at the pads of chip-05, on the chip's netlist with the core's; same result. Since release 1.0
+       both benches also force one bit of each one-port macro at 0 and at 1 (19 runs); each of the six raises
+       ``bist_fail`` and that macro's bit alone.
    * - DR-04
      - medium
      - A zero level has no five-bit PAM-32 code, so an empty framer FIFO turns into a real level in the history.

@@ -68,7 +68,8 @@ The modes are those of the specification (``func``, ``bist``, ``shift``, ``captu
      - flat timing of both levels per mode and corner, with the worst paths of each interface
      - ``make signoff``
    * - ``reports/bist_chip.log``
-     - memory BIST on the final netlists through the chip's pads, clean and with twelve stuck read bits
+     - memory BIST on the final netlists through the chip's pads, clean and with eighteen stuck read bits, two in
+       each macro
      - ``make signoff``
    * - ``reports/scan_chip.log``
      - scan shift through the four chains at the chip's pads
@@ -454,9 +455,13 @@ reset, and ``IRQ_STATUS`` bit 4 can raise ``irq`` at the end.
    * - clean run
      - \-
      - ``bist_fail`` 0, ``BIST_RESULT`` 0x00000000
-   * - one ``A_DOUT`` bit of each two-port macro stuck at 0 and at 1 (12 runs)
+   * - one ``A_DOUT`` bit of each macro stuck at 0 and at 1 (18 runs: the design review's twelve in the two-port
+       macros, six in the one-port macros)
      - \-
      - each raises ``bist_fail`` and that macro's bit alone
+
+Release 1.0 (commit 4dbbbe1) forced faults into the two-port macros only (12 runs, the same result); the one-port
+macros' six runs were added after it.
 
 ``BIST_RESULT`` (address 0x0D) holds one fail bit per macro:
 

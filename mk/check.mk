@@ -182,7 +182,7 @@ own-bist:
 	$(GATE_SIM) $(OWN_NETLIST) tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 \
 	  > $(OWN_DIR)/$(BIST_NAME)/bist.log 2>&1 || true
 	@grep '^bist' $(OWN_DIR)/$(BIST_NAME)/bist.log || true
-	@$(call own_record,own_$(BIST_NAME),$(OWN_DIR)/$(BIST_NAME)/bist.log,$$(grep -m1 '^FIGURE bist_runs_wrong' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) of 13 runs wrong and the clean run took $$(grep -m1 '^FIGURE bist_cycles' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/$(BIST_NAME)/bist.log)
+	@$(call own_record,own_$(BIST_NAME),$(OWN_DIR)/$(BIST_NAME)/bist.log,$$(grep -m1 '^FIGURE bist_runs_wrong' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) of 19 runs wrong and the clean run took $$(grep -m1 '^FIGURE bist_cycles' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/$(BIST_NAME)/bist.log)
 
 own-bist-chip:
 	$(MAKE) own-bist OWN_TOP=munia_chip BIST_NAME=bist_chip OWN_NETLIST="$(CHIP_PNR_DIR)/final.v $(OWN_NETLIST)"

@@ -7,7 +7,7 @@ module bist_tb;
     localparam real FR_CLK_NS    = 40.0;
     localparam real RESET_NS     = 200.0;
     localparam int  LIMIT_CYCLES = 3000;     // from the start request to bist_done
-    localparam int  TWO_PORT     = 6;
+    localparam int  MACROS       = 9;
 
     `include "pins.svh"
 
@@ -22,9 +22,10 @@ module bist_tb;
     `endif
 
     // FORCED READ DATA
-    // One A_DOUT bit of a two-port macro, stuck at a value; BIST_RESULT bit i belongs to macro i.
-    string macro_name [TWO_PORT] = '{"coef0", "coef1", "coef2", "coef3", "hist", "pmet"};
-    int    forced_bit [TWO_PORT] = '{0, 7, 13, 23, 31, 16};
+    // One A_DOUT bit of a macro, stuck at a value; BIST_RESULT bit i belongs to macro i. The first six are the
+    // two-port macros of the design review's twelve runs, the last three the one-port macros.
+    string macro_name [MACROS] = '{"coef0", "coef1", "coef2", "coef3", "hist", "pmet", "pdec", "psub", "erase"};
+    int    forced_bit [MACROS] = '{0, 7, 13, 23, 31, 16, 41, 58, 9};
     logic  stuck_value;
 
     task automatic force_dout(int macro, bit value);
@@ -36,6 +37,9 @@ module bist_tb;
             3: force `CORE.\u_engine.g_coef3.u_coef3.u_mem .A_DOUT[23] = stuck_value;
             4: force `CORE.\u_engine.u_hist.u_mem .A_DOUT[31] = stuck_value;
             5: force `CORE.\u_decoder.u_pmet.u_mem .A_DOUT[16] = stuck_value;
+            6: force `CORE.\u_decoder.u_pdec.u_mem .A_DOUT[41] = stuck_value;
+            7: force `CORE.\u_decoder.u_psub.u_mem .A_DOUT[58] = stuck_value;
+            8: force `CORE.\u_erasure.u_erase.u_mem .A_DOUT[9] = stuck_value;
         endcase
     endtask
 
@@ -47,6 +51,9 @@ module bist_tb;
             3: release `CORE.\u_engine.g_coef3.u_coef3.u_mem .A_DOUT[23];
             4: release `CORE.\u_engine.u_hist.u_mem .A_DOUT[31];
             5: release `CORE.\u_decoder.u_pmet.u_mem .A_DOUT[16];
+            6: release `CORE.\u_decoder.u_pdec.u_mem .A_DOUT[41];
+            7: release `CORE.\u_decoder.u_psub.u_mem .A_DOUT[58];
+            8: release `CORE.\u_erasure.u_erase.u_mem .A_DOUT[9];
         endcase
     endtask
 
@@ -93,7 +100,7 @@ module bist_tb;
     endtask
 
     // SEQUENCE
-    // +runs=clean gives the clean run alone; by default the twelve forced runs follow it.
+    // +runs=clean gives the clean run alone; by default the eighteen forced runs follow it.
     string runs;
 
     initial begin
@@ -114,7 +121,7 @@ module bist_tb;
         bist_run("clean", 9'd0);
 
         if (runs == "all") begin
-            for (int macro = 0; macro < TWO_PORT; macro++) begin
+            for (int macro = 0; macro < MACROS; macro++) begin
                 for (int value = 0; value < 2; value++) begin
                     force_dout(macro, 1'(value));
                     bist_run($sformatf("%s A_DOUT[%0d] stuck at %0d", macro_name[macro], forced_bit[macro], value),
