@@ -461,7 +461,7 @@ reset, and ``IRQ_STATUS`` bit 4 can raise ``irq`` at the end.
      - each raises ``bist_fail`` and that macro's bit alone
 
 Release 1.0 (commit 4dbbbe1) forced faults into the two-port macros only (12 runs, the same result); the one-port
-macros' six runs were added after it.
+macros' six runs were added after it, in commit de0e8da, and ran on the same netlists.
 
 ``BIST_RESULT`` (address 0x0D) holds one fail bit per macro:
 
