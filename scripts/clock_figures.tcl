@@ -2,6 +2,9 @@
 # prints the table from the figure lines of their logs. With CLOCK_LEVEL, CLOCK_MODE and CLOCK_CORNER set, it is that
 # session: the core alone, counted from its clock ports, or the chip flat with the core inside, counted from the pads.
 
+# Shared with the other flat timer sessions: libraries, the core's constraints under u_core, inputs, netlists.
+source [file join [file dirname [info script]] flat_session.tcl]
+
 proc from_environment {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -56,17 +59,9 @@ if {[from_environment CLOCK_LEVEL ""] eq ""} {
 
   file mkdir $log_dir
   file delete {*}[glob -nocomplain $log_dir/*.*.*.log]
-  foreach file [list $chip_netlist $core_netlist $chip_sdc $core_sdc] {
-    if {![file exists $file]} {
-      lappend problems "missing $file"
-    }
-  }
-  foreach corner $corners {
-    foreach file [list $chip_spef_dir/$corner.spef $core_spef_dir/$corner.spef] {
-      if {![file exists $file]} {
-        lappend problems "missing $file"
-      }
-    }
+  foreach file [flat_missing_inputs [list $chip_netlist $core_netlist $chip_sdc $core_sdc] $corners \
+                   [list $chip_spef_dir $core_spef_dir]] {
+    lappend problems "missing $file"
   }
   if {[llength $problems] > 0} {
     finish
@@ -358,14 +353,11 @@ set corner $::env(CLOCK_CORNER)
 set ::env(TIMING_MODE) $mode
 
 # LIBRARIES
-source [file join [file dirname [info script]] flat_session.tcl]
 flat_read_libraries $corner
 
 # NETLISTS
 if {$level eq "chip"} {
-  read_verilog $chip_netlist
-  read_verilog $core_netlist
-  link_design munia_chip
+  flat_read_chip $chip_netlist $core_netlist
 } else {
   read_verilog $core_netlist
   link_design munia_core

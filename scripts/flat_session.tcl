@@ -1,5 +1,6 @@
 # Shared by the timer sessions that read the chip flat with the core under it (flat timing, clock figures, timing
-# reports): the libraries of one corner, and the core's constraints moved under the core's instance.
+# reports): the libraries of one corner (macro pin slack reads them too), the core's constraints moved under the
+# core's instance, the check for missing inputs and the reading of the chip with its core.
 
 # LIBRARIES
 # The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
@@ -60,4 +61,30 @@ proc flat_under_core {query instance args} {
   }
   incr ::flat_core_objects [llength $found]
   return $found
+}
+
+# INPUTS
+# The files of a run that are not there: the given files, then each corner's SPEF in each folder, in that order.
+proc flat_missing_inputs {files corners spef_dirs} {
+  set missing {}
+  foreach file $files {
+    if {![file exists $file]} {
+      lappend missing $file
+    }
+  }
+  foreach corner $corners {
+    foreach dir $spef_dirs {
+      if {![file exists $dir/$corner.spef]} {
+        lappend missing $dir/$corner.spef
+      }
+    }
+  }
+  return $missing
+}
+
+# THE CHIP WITH ITS CORE
+proc flat_read_chip {chip_netlist core_netlist} {
+  read_verilog $chip_netlist
+  read_verilog $core_netlist
+  link_design munia_chip
 }

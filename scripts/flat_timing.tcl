@@ -1,6 +1,9 @@
 # Run with no FLAT_MODE, this script starts one timer session for each mode and corner on itself, with one corner
 # loaded in each as sign-off does, and judges their results. With FLAT_MODE and FLAT_CORNER it is that session.
 
+# Shared with the other flat timer sessions: libraries, the core's constraints under u_core, inputs, netlists.
+source [file join [file dirname [info script]] flat_session.tcl]
+
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -25,20 +28,13 @@ if {[setting FLAT_MODE ""] eq ""} {
   set log_dir [setting FLAT_LOG_DIR build/own/flat]
   file mkdir $log_dir
   file delete {*}[glob -nocomplain $log_dir/*.*.log]
-  set missing {}
-  foreach file [list $chip_netlist $core_netlist $chip_sdc $core_sdc] {
-    if {![file exists $file]} {
-      lappend missing $file
+  set spef_dirs {}
+  foreach level {chip core} {
+    if {$level ni $without_spef} {
+      lappend spef_dirs [set ${level}_spef_dir]
     }
   }
-  foreach corner $corners {
-    foreach level {chip core} {
-      set file [set ${level}_spef_dir]/$corner.spef
-      if {![file exists $file] && $level ni $without_spef} {
-        lappend missing $file
-      }
-    }
-  }
+  set missing [flat_missing_inputs [list $chip_netlist $core_netlist $chip_sdc $core_sdc] $corners $spef_dirs]
   if {[llength $missing] > 0} {
     puts "FAIL flat timing: missing [join $missing {, }]"
     exit 1
@@ -99,13 +95,10 @@ set corner $::env(FLAT_CORNER)
 set ::env(TIMING_MODE) $mode
 
 # LIBRARIES
-source [file join [file dirname [info script]] flat_session.tcl]
 flat_read_libraries $corner
 
 # NETLISTS
-read_verilog $chip_netlist
-read_verilog $core_netlist
-link_design munia_chip
+flat_read_chip $chip_netlist $core_netlist
 
 # PARASITICS
 # Read once, after the SDC, so that its port loads count. Read a second time in one session, they doubled the

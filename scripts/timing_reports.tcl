@@ -2,6 +2,9 @@
 # REPORTS_JOBS at a time, then writes the summary and the excerpts from their result lines. With REPORTS_MODE and
 # REPORTS_CORNER set, it is that session: the chip flat with the core under u_core, one corner loaded.
 
+# Shared with the other flat timer sessions: libraries, the core's constraints under u_core, inputs, netlists.
+source [file join [file dirname [info script]] flat_session.tcl]
+
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -67,17 +70,9 @@ if {[env_or REPORTS_MODE ""] eq ""} {
 
   file mkdir $report_dir
   file delete {*}[glob -nocomplain $report_dir/*.rpt $report_dir/excerpt_*.txt $report_dir/summary.txt]
-  foreach file [list $chip_netlist $core_netlist $chip_sdc $core_sdc] {
-    if {![file exists $file]} {
-      lappend problems "missing $file"
-    }
-  }
-  foreach corner $corners {
-    foreach file [list $chip_spef_dir/$corner.spef $core_spef_dir/$corner.spef] {
-      if {![file exists $file]} {
-        lappend problems "missing $file"
-      }
-    }
+  foreach file [flat_missing_inputs [list $chip_netlist $core_netlist $chip_sdc $core_sdc] $corners \
+                   [list $chip_spef_dir $core_spef_dir]] {
+    lappend problems "missing $file"
   }
   if {[llength $problems] > 0} {
     finish
@@ -335,13 +330,10 @@ set corner $::env(REPORTS_CORNER)
 set ::env(TIMING_MODE) $mode
 
 # LIBRARIES
-source [file join [file dirname [info script]] flat_session.tcl]
 flat_read_libraries $corner
 
 # NETLISTS
-read_verilog $chip_netlist
-read_verilog $core_netlist
-link_design munia_chip
+flat_read_chip $chip_netlist $core_netlist
 
 # CONSTRAINTS
 # The chip's SDC sets clocks, board and pads. The core's SDC then adds case analysis, the cut legs of its clock
