@@ -132,20 +132,10 @@ module bist_tb;
         end
 
         $display("FIGURE bist_runs_wrong %0d", misses);
-        if (misses == 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL");
-        end
-        $finish;
+        bench_end(misses == 0);
     end
 
     // WATCHDOG
-    initial begin
-        #1_000_000;
-        $display("bist: watchdog");
-        $display("BENCH FAIL");
-        $finish;
-    end
+    initial bench_watchdog("bist", 1_000_000);
 
 endmodule

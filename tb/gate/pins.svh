@@ -92,3 +92,20 @@ endtask
 task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
     spi_frame(1'b1, address, 32'd0, data);
 endtask
+
+// VERDICT
+// Every bench ends on one verdict line, which make reads. The watchdog ends a bench that hangs, with its name.
+task automatic bench_end(input bit pass);
+    if (pass) begin
+        $display("BENCH PASS");
+    end else begin
+        $display("BENCH FAIL");
+    end
+    $finish;
+endtask
+
+task automatic bench_watchdog(input string name, input realtime limit_ns);
+    #(limit_ns);
+    $display("%s: watchdog", name);
+    bench_end(1'b0);
+endtask

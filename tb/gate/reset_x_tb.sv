@@ -99,20 +99,10 @@ module reset_x_tb;
 
         $display("reset x: %0d samples of the control outputs, %0d unknown", samples, unknown_count);
         $display("FIGURE unknown_output_samples %0d", unknown_count);
-        if (unknown_count == 0 && samples > 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL");
-        end
-        $finish;
+        bench_end(unknown_count == 0 && samples > 0);
     end
 
     // WATCHDOG
-    initial begin
-        #100_000;
-        $display("reset x: watchdog");
-        $display("BENCH FAIL");
-        $finish;
-    end
+    initial bench_watchdog("reset x", 100_000);
 
 endmodule

@@ -216,22 +216,12 @@ module scan_capture_tb;
                  patterns, compared, wrong, unknown);
         $display("FIGURE capture_bits_compared %0d", compared);
         $display("FIGURE capture_bits_unknown %0d", unknown);
-        if (wrong == 0 && compared > 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL");
-        end
-        $finish;
+        bench_end(wrong == 0 && compared > 0);
     end
 
 `endif
 
     // WATCHDOG
-    initial begin
-        #((MAX_PATTERNS + 2) * (LONGEST + 2) * PERIOD_NS);
-        $display("scan capture: watchdog");
-        $display("BENCH FAIL");
-        $finish;
-    end
+    initial bench_watchdog("scan capture", (MAX_PATTERNS + 2) * (LONGEST + 2) * PERIOD_NS);
 
 endmodule

@@ -87,12 +87,7 @@ module scan_shift_tb;
             $display("scan shift: lengths differ by %0d, more than %0d", longest - shortest, MAX_SPREAD);
             failures++;
         end
-        if (failures == 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL");
-        end
-        $finish;
+        bench_end(failures == 0);
     end
 
     // The output read after rising edge n carries the bit shifted in before edge n - length + 1.
@@ -114,11 +109,6 @@ module scan_shift_tb;
     endtask
 
     // WATCHDOG
-    initial begin
-        #(PERIOD_NS * 4000.0);
-        $display("scan shift: watchdog");
-        $display("BENCH FAIL");
-        $finish;
-    end
+    initial bench_watchdog("scan shift", PERIOD_NS * 4000.0);
 
 endmodule
