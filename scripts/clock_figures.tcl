@@ -2,26 +2,19 @@
 # prints the table from the figure lines of their logs. With CLOCK_LEVEL, CLOCK_MODE and CLOCK_CORNER set, it is that
 # session: the core alone, counted from its clock ports, or the chip flat with the core inside, counted from the pads.
 
-# Shared with the other flat timer sessions: libraries, the core's constraints under u_core, inputs, netlists.
+# Shared with the other flat timer sessions: settings, libraries, the core's constraints under u_core, inputs, netlists.
 source [file join [file dirname [info script]] flat_session.tcl]
-
-proc from_environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set modes {func shift}
 set levels {core chip}
 set core_instance u_core
-set chip_netlist [from_environment CLOCK_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
-set core_netlist [from_environment CLOCK_CORE_NETLIST build/signoff/munia_core/layout/final.v]
-set chip_spef_dir [from_environment CLOCK_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
-set core_spef_dir [from_environment CLOCK_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
-set chip_sdc [from_environment CLOCK_CHIP_SDC constraints/munia_chip.sdc]
-set core_sdc [from_environment CLOCK_CORE_SDC constraints/munia_core.sdc]
+set chip_netlist [flat_setting CLOCK_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
+set core_netlist [flat_setting CLOCK_CORE_NETLIST build/signoff/munia_core/layout/final.v]
+set chip_spef_dir [flat_setting CLOCK_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
+set core_spef_dir [flat_setting CLOCK_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
+set chip_sdc [flat_setting CLOCK_CHIP_SDC constraints/munia_chip.sdc]
+set core_sdc [flat_setting CLOCK_CORE_SDC constraints/munia_core.sdc]
 
 # INTERFACES
 # Port groups as the core's constraints arrange them. Every other port must carry a clock or be one of the static
@@ -38,8 +31,8 @@ set static_ports {rst_n scan_en test_mode}
 set expected_clocks {clk dd_clk_div dd_clk afe_clk fr_clk spi_sclk}
 
 # DRIVER
-if {[from_environment CLOCK_LEVEL ""] eq ""} {
-  set log_dir [from_environment CLOCK_LOG_DIR build/own/clock_figures]
+if {[flat_setting CLOCK_LEVEL ""] eq ""} {
+  set log_dir [flat_setting CLOCK_LOG_DIR build/own/clock_figures]
   set started [clock seconds]
   set lines {}
   set problems {}

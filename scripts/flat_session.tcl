@@ -1,6 +1,15 @@
 # Shared by the timer sessions that read the chip flat with the core under it (flat timing, clock figures, timing
 # reports): the libraries of one corner (macro pin slack reads them too), the core's constraints moved under the
-# core's instance, the check for missing inputs and the reading of the chip with its core.
+# core's instance, the check for missing inputs, the reading of the chip with its core, and their settings.
+
+# SETTINGS
+# An environment variable's value, or the default where it is unset or empty.
+proc flat_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
 
 # LIBRARIES
 # The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.

@@ -1,31 +1,24 @@
 # Run with no FLAT_MODE, this script starts one timer session for each mode and corner on itself, with one corner
 # loaded in each as sign-off does, and judges their results. With FLAT_MODE and FLAT_CORNER it is that session.
 
-# Shared with the other flat timer sessions: libraries, the core's constraints under u_core, inputs, netlists.
+# Shared with the other flat timer sessions: settings, libraries, the core's constraints under u_core, inputs, netlists.
 source [file join [file dirname [info script]] flat_session.tcl]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 set modes {func bist shift capture}
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set core_instance u_core
-set chip_netlist [setting FLAT_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
-set core_netlist [setting FLAT_CORE_NETLIST build/signoff/munia_core/layout/final.v]
-set chip_spef_dir [setting FLAT_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
-set core_spef_dir [setting FLAT_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
-set chip_sdc [setting FLAT_CHIP_SDC constraints/munia_chip.sdc]
-set core_sdc [setting FLAT_CORE_SDC constraints/munia_core.sdc]
-set without_spef [setting FLAT_WITHOUT_SPEF {}]  ;# chip, core or both: a trial on levels without parasitics, never a pass
+set chip_netlist [flat_setting FLAT_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
+set core_netlist [flat_setting FLAT_CORE_NETLIST build/signoff/munia_core/layout/final.v]
+set chip_spef_dir [flat_setting FLAT_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
+set core_spef_dir [flat_setting FLAT_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
+set chip_sdc [flat_setting FLAT_CHIP_SDC constraints/munia_chip.sdc]
+set core_sdc [flat_setting FLAT_CORE_SDC constraints/munia_core.sdc]
+set without_spef [flat_setting FLAT_WITHOUT_SPEF {}]  ;# chip, core or both: a trial on levels without parasitics, never a pass
 
 # DRIVER
 # Session logs of an earlier run are removed first, so that nothing reads them as this run's.
-if {[setting FLAT_MODE ""] eq ""} {
-  set log_dir [setting FLAT_LOG_DIR build/own/flat]
+if {[flat_setting FLAT_MODE ""] eq ""} {
+  set log_dir [flat_setting FLAT_LOG_DIR build/own/flat]
   file mkdir $log_dir
   file delete {*}[glob -nocomplain $log_dir/*.*.log]
   set spef_dirs {}

@@ -2,26 +2,19 @@
 # REPORTS_JOBS at a time, then writes the summary and the excerpts from their result lines. With REPORTS_MODE and
 # REPORTS_CORNER set, it is that session: the chip flat with the core under u_core, one corner loaded.
 
-# Shared with the other flat timer sessions: libraries, the core's constraints under u_core, inputs, netlists.
+# Shared with the other flat timer sessions: settings, libraries, the core's constraints under u_core, inputs, netlists.
 source [file join [file dirname [info script]] flat_session.tcl]
-
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 set modes {func bist shift capture}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set core_instance u_core
-set report_dir [env_or REPORTS_DIR build/own/timing_reports]
-set chip_netlist [env_or REPORTS_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
-set core_netlist [env_or REPORTS_CORE_NETLIST build/signoff/munia_core/layout/final.v]
-set chip_spef_dir [env_or REPORTS_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
-set core_spef_dir [env_or REPORTS_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
-set chip_sdc [env_or REPORTS_CHIP_SDC constraints/munia_chip.sdc]
-set core_sdc [env_or REPORTS_CORE_SDC constraints/munia_core.sdc]
+set report_dir [flat_setting REPORTS_DIR build/own/timing_reports]
+set chip_netlist [flat_setting REPORTS_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
+set core_netlist [flat_setting REPORTS_CORE_NETLIST build/signoff/munia_core/layout/final.v]
+set chip_spef_dir [flat_setting REPORTS_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
+set core_spef_dir [flat_setting REPORTS_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
+set chip_sdc [flat_setting REPORTS_CHIP_SDC constraints/munia_chip.sdc]
+set core_sdc [flat_setting REPORTS_CORE_SDC constraints/munia_core.sdc]
 set paths_per_group 5
 
 # INTERFACES
@@ -40,11 +33,11 @@ set interfaces {
 }
 
 # DRIVER
-if {[env_or REPORTS_MODE ""] eq ""} {
+if {[flat_setting REPORTS_MODE ""] eq ""} {
   set started [clock seconds]
   set script [file normalize [info script]]
-  set jobs [env_or REPORTS_JOBS 4]
-  set time_limit [env_or REPORTS_TIME_LIMIT 900]
+  set jobs [flat_setting REPORTS_JOBS 4]
+  set time_limit [flat_setting REPORTS_TIME_LIMIT 900]
   set problems {}
   set lines {}
 
