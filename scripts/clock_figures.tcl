@@ -9,12 +9,7 @@ set corners {slow_1p08V_125C fast_1p32V_m40C}
 set modes {func shift}
 set levels {core chip}
 set core_instance u_core
-set chip_netlist [flat_setting CLOCK_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
-set core_netlist [flat_setting CLOCK_CORE_NETLIST build/signoff/munia_core/layout/final.v]
-set chip_spef_dir [flat_setting CLOCK_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
-set core_spef_dir [flat_setting CLOCK_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
-set chip_sdc [flat_setting CLOCK_CHIP_SDC constraints/munia_chip.sdc]
-set core_sdc [flat_setting CLOCK_CORE_SDC constraints/munia_core.sdc]
+flat_inputs CLOCK  ;# chip_netlist, core_netlist, chip_spef_dir, core_spef_dir, chip_sdc, core_sdc
 
 # INTERFACES
 # Port groups as the core's constraints arrange them. Every other port must carry a clock or be one of the static

@@ -11,6 +11,21 @@ proc flat_setting {name default} {
   return $default
 }
 
+# The inputs of a run, each from PREFIX_NAME in the environment or else from the sign-off layouts of both levels and
+# the committed constraints, as global variables.
+proc flat_inputs {prefix} {
+  foreach {name variable default} {
+    CHIP_NETLIST  chip_netlist  build/signoff/munia_chip/layout/final.v
+    CORE_NETLIST  core_netlist  build/signoff/munia_core/layout/final.v
+    CHIP_SPEF_DIR chip_spef_dir build/signoff/munia_chip/parasitics
+    CORE_SPEF_DIR core_spef_dir build/signoff/munia_core/parasitics
+    CHIP_SDC      chip_sdc      constraints/munia_chip.sdc
+    CORE_SDC      core_sdc      constraints/munia_core.sdc
+  } {
+    set ::$variable [flat_setting ${prefix}_$name $default]
+  }
+}
+
 # LIBRARIES
 # The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
 proc flat_read_libraries {corner} {

@@ -7,12 +7,7 @@ source [file join [file dirname [info script]] flat_session.tcl]
 set modes {func bist shift capture}
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set core_instance u_core
-set chip_netlist [flat_setting FLAT_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
-set core_netlist [flat_setting FLAT_CORE_NETLIST build/signoff/munia_core/layout/final.v]
-set chip_spef_dir [flat_setting FLAT_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
-set core_spef_dir [flat_setting FLAT_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
-set chip_sdc [flat_setting FLAT_CHIP_SDC constraints/munia_chip.sdc]
-set core_sdc [flat_setting FLAT_CORE_SDC constraints/munia_core.sdc]
+flat_inputs FLAT  ;# chip_netlist, core_netlist, chip_spef_dir, core_spef_dir, chip_sdc, core_sdc
 set without_spef [flat_setting FLAT_WITHOUT_SPEF {}]  ;# chip, core or both: a trial on levels without parasitics, never a pass
 
 # DRIVER

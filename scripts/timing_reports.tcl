@@ -9,12 +9,7 @@ set modes {func bist shift capture}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set core_instance u_core
 set report_dir [flat_setting REPORTS_DIR build/own/timing_reports]
-set chip_netlist [flat_setting REPORTS_CHIP_NETLIST build/signoff/munia_chip/layout/final.v]
-set core_netlist [flat_setting REPORTS_CORE_NETLIST build/signoff/munia_core/layout/final.v]
-set chip_spef_dir [flat_setting REPORTS_CHIP_SPEF_DIR build/signoff/munia_chip/parasitics]
-set core_spef_dir [flat_setting REPORTS_CORE_SPEF_DIR build/signoff/munia_core/parasitics]
-set chip_sdc [flat_setting REPORTS_CHIP_SDC constraints/munia_chip.sdc]
-set core_sdc [flat_setting REPORTS_CORE_SDC constraints/munia_core.sdc]
+flat_inputs REPORTS  ;# chip_netlist, core_netlist, chip_spef_dir, core_spef_dir, chip_sdc, core_sdc
 set paths_per_group 5
 
 # INTERFACES
