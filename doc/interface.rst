@@ -201,7 +201,8 @@ Registers
 ---------
 
 32-bit registers; unlisted bits read 0 and ignore writes. Reset values are those after the chip reset; the engine
-reset does not change registers (except as noted).
+reset does not change registers (except as noted). Release 1.1 (ECO 1) adds the erasure onset bits; each row that
+differs between the two releases names the ``ID`` that has it.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +215,7 @@ reset does not change registers (except as noted).
    * - 0x00
      - ``ID``
      - R
-     - 0x4D520001
+     - 0x4D520001 (release 1.0), 0x4D520002 (release 1.1)
      - identification
    * - 0x01
      - ``CTRL``
@@ -270,12 +271,13 @@ reset does not change registers (except as noted).
      - ``IRQ_STATUS``
      - R, W1C
      - 0
-     - 3:0 timed release per pair; 4 BIST done; 5 input overflow (any sample or symbol dropped)
+     - 3:0 timed release per pair; 4 BIST done; 5 input overflow (any sample or symbol dropped); 9:6 erasure onset,
+       pair ``p`` in bit ``6 + p`` (ID 0x4D520002; read 0 and ignore writes at ID 0x4D520001)
    * - 0x0C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits as ``IRQ_STATUS``
+     - same bits as ``IRQ_STATUS``; 9:6 only at ID 0x4D520002
    * - 0x0D
      - ``BIST_RESULT``
      - R
@@ -306,6 +308,12 @@ reset does not change registers (except as noted).
      - R, clear on write
      - 0
      - 7:0 framing errors (saturates)
+
+An erasure onset of pair ``p`` is a ``clk`` cycle in which the pair's erased flag (``STATUS`` bit ``p``) goes from 0
+to 1, and ``IRQ_STATUS`` bit ``6 + p`` is set in the cycle after it. The flag changes at most once per pair update
+(every 96 cycles). The engine reset, which a BIST run also holds, clears the erased flags. That clear is no onset,
+and a flag set in the first update after the engine reset is one. ``irq`` follows bits 9:6 and their enables one
+cycle later, as it follows bits 5:0.
 
 ``CTRL.SOFT_RESET`` is 1 after the chip reset, so the engine stays in reset until software has set it up and clears
 the bit. Software starts a link by writing the thresholds, step sizes and ``FFE_REF``, then clearing ``SOFT_RESET``.
@@ -393,7 +401,13 @@ the register's value in one ``clk`` cycle, within four cycles after the eighth r
    * - Clear-on-write of ``COUNT0`` to ``COUNT3`` or ``AFE_ERRORS`` in the cycle of an event
      - the counter restarts at 1; no event is lost
    * - Write of 1 to an ``IRQ_STATUS`` bit in the cycle of its event
-     - the bit stays set
+     - the bit stays set (bits 9:6 at ID 0x4D520002 too: an onset in the cycle of the write of 1 to its bit)
+   * - Erasure onset in the cycle in which the engine reset begins (ID 0x4D520002)
+     - the onset counts and its bit is set; the engine reset's clear of the flag that follows is no onset
+   * - First erased-flag update after the engine reset ends (ID 0x4D520002)
+     - a flag set by it is an onset, since the engine reset left the flag at 0
+   * - Chip reset (ID 0x4D520002)
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 9:6 read 0 until an onset or a write
    * - Two AFE words for a pair whose two-sample buffer is full
      - the buffer keeps its two older samples in order; each newer word is dropped and counted in ``COUNTn[7:0]``
    * - AFE word for a full buffer in the cycle the engine pops it
