@@ -18,6 +18,7 @@ include mk/pnr.mk
 include mk/chip.mk
 include mk/check.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 .PHONY: all test signoff clean
 all: place

@@ -118,23 +118,37 @@ CHIP_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(
 .PHONY: chip-gds
 chip-gds: $(CHIP_PNR_DIR)/final.gds
 
-$(CHIP_PNR_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb $(CORE_GDS)
-	klayout -zz -r flow/chip/def2gds.py -rd design=$(CHIP_PNR_DIR)/final.def -rd map=$(KIT_KLAYOUT)/tech/sg13g2.map \
-	    -rd lefs="$(CHIP_LEFS)" -rd cells="$(CHIP_CELLS)" -rd blocks=$(abspath $(CORE_GDS)) -rd out=$@ \
-	    > $(CHIP_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(CHIP_PNR_DIR)/logs/gds.log; exit 1; }
-	@tail -n 1 $(CHIP_PNR_DIR)/logs/gds.log
+# $(call chip_unsealed,OUT_DIR,CORE_GDS), $(call chip_sealed,OUT_DIR) and $(call chip_fill,OUT_DIR): the chip's DEF with
+# the core's GDS, the seal ring, then the fill, each into OUT_DIR.
+define chip_unsealed
+klayout -zz -r flow/chip/def2gds.py -rd design=$(CHIP_PNR_DIR)/final.def -rd map=$(KIT_KLAYOUT)/tech/sg13g2.map \
+    -rd lefs="$(CHIP_LEFS)" -rd cells="$(CHIP_CELLS)" -rd blocks=$(abspath $(2)) -rd out=$(1)/final_unsealed.gds \
+    > $(1)/logs/gds.log 2>&1 || { tail -n 20 $(1)/logs/gds.log; exit 1; }
+@tail -n 1 $(1)/logs/gds.log
+endef
 
 # The kit's seal-ring script takes the die's height as its width and its width as its height.
+define chip_sealed
+read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(CHIP_PNR_DIR)/final.def) && \
+PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+    -rd width=$$height -rd height=$$width -rd input=$(1)/final_unsealed.gds -rd output=$(1)/final_sealed.gds \
+    > $(1)/logs/sealring.log 2>&1 || { tail -n 20 $(1)/logs/sealring.log; exit 1; }
+endef
+
+define chip_fill
+klayout -zz -r flow/chip/fill.py -rd input=$(1)/final_sealed.gds -rd output=$(1)/final.gds \
+    > $(1)/logs/fill.log 2>&1 || { tail -n 20 $(1)/logs/fill.log; exit 1; }
+@grep "^fill:" $(1)/logs/fill.log
+endef
+
+$(CHIP_PNR_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb $(CORE_GDS)
+	$(call chip_unsealed,$(CHIP_PNR_DIR),$(CORE_GDS))
+
 $(CHIP_PNR_DIR)/final_sealed.gds: $(CHIP_PNR_DIR)/final_unsealed.gds
-	read width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(CHIP_PNR_DIR)/final.def) && \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ > $(CHIP_PNR_DIR)/logs/sealring.log 2>&1 \
-	    || { tail -n 20 $(CHIP_PNR_DIR)/logs/sealring.log; exit 1; }
+	$(call chip_sealed,$(CHIP_PNR_DIR))
 
 $(CHIP_PNR_DIR)/final.gds: flow/chip/fill.py $(CHIP_PNR_DIR)/final_sealed.gds
-	klayout -zz -r flow/chip/fill.py -rd input=$(CHIP_PNR_DIR)/final_sealed.gds -rd output=$@ \
-	    > $(CHIP_PNR_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(CHIP_PNR_DIR)/logs/fill.log; exit 1; }
-	@grep "^fill:" $(CHIP_PNR_DIR)/logs/fill.log
+	$(call chip_fill,$(CHIP_PNR_DIR))
 
 # CHIP SIGN-OFF
 # The bond pad's timing views, which the kit does not ship.

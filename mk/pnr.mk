@@ -66,14 +66,19 @@ SRAM_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 GDS_EMPTY    := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$\d+)?
 
+# $(call core_gds,LAYOUT_DIR): LAYOUT_DIR/final.def streamed into LAYOUT_DIR/final.gds.
+define core_gds
+$(PYTHON_EXE) scripts/def_to_gds.py --tech $(PNR_PLATFORM)/sg13g2.lyt \
+  --lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef --lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),--lef $(SRAM_REF)/lef/$(master).lef) \
+  --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),--cells $(SRAM_REF)/gds/$(master).gds) \
+  --allow-empty '$(GDS_EMPTY)' --top munia_core $(1)/final.def $(1)/final.gds > $(1)/logs/gds.log 2>&1 \
+  || { tail -n 20 $(1)/logs/gds.log; exit 1; }
+@tail -n 1 $(1)/logs/gds.log
+endef
+
 $(PNR_DIR)/final.gds: scripts/def_to_gds.py $(PNR_DIR)/final.odb
-	$(PYTHON_EXE) scripts/def_to_gds.py --tech $(PNR_PLATFORM)/sg13g2.lyt \
-	  --lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef --lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
-	  $(foreach master,$(SRAM_MASTERS),--lef $(SRAM_REF)/lef/$(master).lef) \
-	  --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),--cells $(SRAM_REF)/gds/$(master).gds) \
-	  --allow-empty '$(GDS_EMPTY)' --top munia_core $(PNR_DIR)/final.def $@ > $(PNR_DIR)/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
-	@tail -n 1 $(PNR_DIR)/logs/gds.log
+	$(call core_gds,$(PNR_DIR))
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, from the constraints without their input drivers.

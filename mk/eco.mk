@@ -1,0 +1,117 @@
+# ECO 1: ERASURE ONSET INTERRUPT
+# Release 1.0 stays as it is. The patches in eco/ go onto a copy of its RTL, reference model and benches, and the
+# ECO's layout is a change on release 1.0's routed core database.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard model/*.sv model/*.svh model/tests/*.sv) \
+    $(wildcard tb/*.sv tb/*.svh tb/*.f tb/*.json tb/*.sh tb/gate/*.sv tb/gate/*.svh tb/gate/*.v)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# FOLDERS OF THE ECO
+ECO_SYNTH_DIR     := $(ECO_DIR)/core/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/munia_core.v
+ECO_PNR_DIR       := $(ECO_DIR)/core/pnr
+ECO_VIEWS_DIR     := $(ECO_DIR)/core/views
+ECO_CHIP_DIR      := $(abspath $(ECO_DIR)/chip/pnr)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The release's synthesis script on the patched copy, with the release's constraints.
+ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(CORE_FILES))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/files.f: $(ECO_SRC)/.patched $(CORE_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  $(CORE_DESIGN) $(ECO_SRC) > $@
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/files.f $(ECO_SRC)/.patched $(CORE_SDC) $(SYNTH_SCRIPT)
+	$(SYNTH_RUN) top=munia_core files=$< sdc=$(CORE_SDC) out=$(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[012]|PROOF-001' $(@D)/synth.log
+
+# PATCH FOR THE ROUTED DATABASE
+# The registers whose next state the patch changes, besides the new ones that the script finds by name: the
+# interrupt output and the SPI read-data bits of the ID and of IRQ_STATUS and IRQ_ENABLE bits 9:6.
+ECO_CHANGED := u_regs.irq_q $(foreach bit,0 1 6 7 8 9,u_spi.read_data_q[$(bit)])
+ECO_LEFS    := $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(master).lef)
+
+.PHONY: eco eco-patch eco-layout eco-gds eco-views
+eco: eco-gds eco-views
+
+eco-patch: $(ECO_PNR_DIR)/eco_patch.tcl
+
+$(ECO_PNR_DIR)/eco_patch.tcl: scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(addprefix --lef ,$(ECO_LEFS)) \
+	  $(foreach register,$(ECO_CHANGED),--changed '$(register)') --tcl $@ --report $(ECO_PNR_DIR)/eco_cones.txt
+
+# THE ECO ON RELEASE 1.0'S ROUTED CORE
+# make rebuilds the release's database from committed files first; the ECO's stages then run on a copy of it.
+ECO_PNR_ENV = ECO_RELEASE=$(PNR_DIR) ECO_PATCH=$(ECO_PNR_DIR)/eco_patch.tcl CORE_SDC=$(CORE_SDC) \
+              PNR_RESULTS=$(ECO_PNR_DIR) TIMING_MODE=flow PNR_HOOKS=$(PNR_HOOKS)
+ECO_STEP    = @mkdir -p $(ECO_PNR_DIR)/logs; set -o pipefail; \
+              $(ECO_PNR_ENV) $(PNR) -threads $(PNR_THREADS) -exit $< > $(ECO_PNR_DIR)/logs/$(basename $(@F)).log 2>&1 \
+              || { tail -n 30 $(ECO_PNR_DIR)/logs/$(basename $(@F)).log; exit 1; }
+
+eco-layout: $(ECO_PNR_DIR)/final.odb
+
+$(ECO_PNR_DIR)/12_eco.odb: flow/eco_function.tcl $(PNR_COMMON) flow/load_corners.tcl flow/stage_reports.tcl \
+    $(ECO_PNR_DIR)/eco_patch.tcl $(PNR_DIR)/final.odb
+	$(ECO_STEP)
+	@grep '^eco: ' $(ECO_PNR_DIR)/logs/12_eco.log
+
+$(ECO_PNR_DIR)/final.odb: flow/final.tcl flow/extract_corners.tcl $(ECO_PNR_DIR)/12_eco.odb
+	$(ECO_STEP)
+
+eco-gds: $(ECO_PNR_DIR)/final.gds
+
+$(ECO_PNR_DIR)/final.gds: scripts/def_to_gds.py $(ECO_PNR_DIR)/final.odb
+	$(call core_gds,$(ECO_PNR_DIR))
+
+# VIEWS OF THE ECO CORE
+ECO_VIEW_SDC   = $(ECO_VIEWS_DIR)/munia_core_views.sdc
+ECO_VIEW_FILES = $(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(VIEW_FILES))
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEW_SDC): $(PNR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(ECO_VIEWS_DIR)/munia_core_%.lib: flow/views.tcl $(ECO_VIEW_SDC) $(ECO_PNR_DIR)/final.odb
+	$(ECO_PNR_ENV) PNR_VIEWS=$(ECO_VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(ECO_VIEW_SDC) $(PNR) -threads $(PNR_THREADS) \
+	  -exit flow/views.tcl > $(ECO_PNR_DIR)/logs/views_$*.log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/logs/views_$*.log; exit 1; }
+
+$(ECO_VIEWS_DIR)/munia_core.lef $(ECO_VIEWS_DIR)/munia_core.sdc: $(ECO_VIEWS_DIR)/munia_core_slow.lib
+
+$(ECO_VIEWS_DIR)/munia_core_%.spef: $(ECO_PNR_DIR)/final.odb
+	cp $(ECO_PNR_DIR)/final_$*.spef $@
+
+$(ECO_VIEWS_DIR)/munia_core.v: $(ECO_PNR_DIR)/final.odb
+	cp $(ECO_PNR_DIR)/final.v $@
+
+# THE CHIP WITH THE ECO CORE
+# The chip keeps release 1.0's database; only the core's GDS inside it and the core's timing views change.
+.PHONY: eco-chip-gds
+eco-chip-gds: $(ECO_CHIP_DIR)/final.gds
+
+$(ECO_CHIP_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds
+	@mkdir -p $(@D)/logs
+	$(call chip_unsealed,$(ECO_CHIP_DIR),$(ECO_PNR_DIR)/final.gds)
+
+$(ECO_CHIP_DIR)/final_sealed.gds: $(ECO_CHIP_DIR)/final_unsealed.gds
+	$(call chip_sealed,$(ECO_CHIP_DIR))
+
+$(ECO_CHIP_DIR)/final.gds: flow/chip/fill.py $(ECO_CHIP_DIR)/final_sealed.gds
+	$(call chip_fill,$(ECO_CHIP_DIR))
