@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes design.json (chip) and designs/munia_core.json (core) from the RTL folder and the bench settings."""
+"""Writes design.json (chip) and designs/munia_core.json (core) from the RTL folder and the bench settings, and
+the same for ECO 1 on the patched copy in build/eco/src."""
 import json
 import pathlib
 import sys
@@ -14,6 +15,13 @@ CLOCKS = [
     {"port": "fr_clk", "period_ns": 40.0, "target_ns": 40.0},
     {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0},
 ]
+
+
+ECO_SOURCE = "build/eco/src"
+
+
+def eco_path(path):
+    return f"{ECO_SOURCE}/{path}" if path.split("/")[0] in ("rtl", "model", "tb") else path
 
 
 def rtl_files():
@@ -50,6 +58,22 @@ def main():
     chip["macros"] = MACROS + ["munia_core"]
     core["flow"] = {"config": "flow/settings.tcl", "sdc": ["constraints/munia_core.sdc"]}
     out = {"design.json": chip, "designs/munia_core.json": core}
+
+    # ECO 1: the same descriptions on the patched copy that make eco-src writes
+    patched = ROOT / ECO_SOURCE / "tb" / "bench.json"
+    if not patched.exists():
+        sys.exit(f"{patched.relative_to(ROOT)} is missing; run make eco-src first")
+    eco_bench = json.loads(patched.read_text())
+    for name, data in (("designs/munia_chip_eco.json", chip), ("designs/munia_core_eco.json", core)):
+        eco = json.loads(json.dumps(data))
+        eco["files"] = [eco_path(f) for f in eco["files"]]
+        eco["model"] = eco_path(eco["model"])
+        bench_files = [eco_path(f) for f in eco_bench["files"]]
+        if "instance" in eco["bench"]:
+            bench_files = [eco_path("rtl/munia_chip.sv")] + bench_files
+        eco["bench"] = dict(eco["bench"], files=bench_files, inc=[eco_path(f) for f in eco_bench["inc"]],
+                            plusargs=eco_bench["plusargs"], seconds=eco_bench["seconds"])
+        out[name] = eco
     for name, data in out.items():
         text = json.dumps(data, indent=2) + "\n"
         if "--check" in sys.argv:
