@@ -24,18 +24,25 @@ ECO_VIEWS_DIR     := $(ECO_DIR)/core/views
 ECO_CHIP_DIR      := $(abspath $(ECO_DIR)/chip/pnr)
 
 # SYNTHESIS OF THE PATCHED RTL
-# The release's synthesis script on the patched copy, with the release's constraints.
+# The release's synthesis script on the patched copy, with the release's constraints. A new copy redoes synthesis
+# only when the patched RTL's content changed, not for a change of the model or the benches.
+ECO_RTL_SUMS := $(ECO_DIR)/rtl.sha256
+
+$(ECO_RTL_SUMS): $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && sha256sum rtl/*.sv > $(abspath $@).new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(CORE_FILES))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_DIR)/files.f: $(ECO_SRC)/.patched $(CORE_DESIGN)
+$(ECO_SYNTH_DIR)/files.f: $(CORE_DESIGN)
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
 	  $(CORE_DESIGN) $(ECO_SRC) > $@
 
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/files.f $(ECO_SRC)/.patched $(CORE_SDC) $(SYNTH_SCRIPT)
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/files.f $(ECO_RTL_SUMS) $(CORE_SDC) $(SYNTH_SCRIPT)
 	$(SYNTH_RUN) top=munia_core files=$< sdc=$(CORE_SDC) out=$(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]|PROOF-001' $(@D)/synth.log
@@ -47,7 +54,7 @@ ECO_CHANGED := u_regs.irq_q $(foreach bit,0 1 6 7 8 9,u_spi.read_data_q[$(bit)])
 ECO_LEFS    := $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_REF)/lef/$(master).lef)
 
 .PHONY: eco eco-patch eco-layout eco-gds eco-views
-eco: eco-gds eco-views
+eco: eco-gds eco-views eco-swept-check
 
 eco-patch: $(ECO_PNR_DIR)/eco_patch.tcl
 
@@ -115,3 +122,19 @@ $(ECO_CHIP_DIR)/final_sealed.gds: $(ECO_CHIP_DIR)/final_unsealed.gds
 
 $(ECO_CHIP_DIR)/final.gds: flow/chip/fill.py $(ECO_CHIP_DIR)/final_sealed.gds
 	$(call chip_fill,$(ECO_CHIP_DIR))
+
+# SWEPT GATES
+# The frozen check's exceptions are the ECO script's list of swept gates. eco-swept writes the list; the committed
+# list must equal the run's, and a list short of one gate must fail.
+.PHONY: eco-swept eco-swept-check eco-swept-bad
+eco-swept: $(ECO_PNR_DIR)/12_eco.odb
+	python3 scripts/eco_swept.py $(ECO_PNR_DIR)/reports/eco_changes.txt --out signoff/munia_core_eco_swept.toml
+
+eco-swept-check: $(ECO_PNR_DIR)/12_eco.odb
+	python3 scripts/eco_swept.py $(ECO_PNR_DIR)/reports/eco_changes.txt --check signoff/munia_core_eco_swept.toml
+
+eco-swept-bad: $(ECO_PNR_DIR)/12_eco.odb
+	@mkdir -p $(ECO_DIR)/swept_bad
+	sed '6d' signoff/munia_core_eco_swept.toml > $(ECO_DIR)/swept_bad/swept.toml
+	@python3 scripts/eco_swept.py $(ECO_PNR_DIR)/reports/eco_changes.txt --check $(ECO_DIR)/swept_bad/swept.toml \
+	  && { echo "eco-swept-bad: the short list passed"; exit 1; } || echo "eco-swept-bad: the short list fails as it must"
