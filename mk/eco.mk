@@ -111,7 +111,12 @@ $(ECO_VIEWS_DIR)/munia_core.v: $(ECO_PNR_DIR)/final.odb
 # THE CHIP WITH THE ECO CORE
 # The chip keeps release 1.0's database; only the core's GDS inside it and the core's timing views change.
 .PHONY: eco-chip-gds
-eco-chip-gds: $(ECO_CHIP_DIR)/final.gds
+eco-chip-gds: $(ECO_CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/final.def
+
+# The ECO chip's database is a copy of release 1.0's, so that sign-off compares two files.
+$(ECO_CHIP_DIR)/final.def: $(CHIP_PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(CHIP_PNR_DIR)/final.def $(CHIP_PNR_DIR)/final.v $(@D)/
 
 $(ECO_CHIP_DIR)/final_unsealed.gds: flow/chip/def2gds.py $(CHIP_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds
 	@mkdir -p $(@D)/logs
@@ -138,3 +143,26 @@ eco-swept-bad: $(ECO_PNR_DIR)/12_eco.odb
 	sed '6d' signoff/munia_core_eco_swept.toml > $(ECO_DIR)/swept_bad/swept.toml
 	@python3 scripts/eco_swept.py $(ECO_PNR_DIR)/reports/eco_changes.txt --check $(ECO_DIR)/swept_bad/swept.toml \
 	  && { echo "eco-swept-bad: the short list passed"; exit 1; } || echo "eco-swept-bad: the short list fails as it must"
+
+# UNCHANGED CHIP DATABASE
+# Sign-off's frozen check does not compare a layout with an identical start, so this check shows that the ECO chip's
+# DEF and netlist are release 1.0's byte for byte. A DEF with one component moved must fail.
+.PHONY: eco-chip-unchanged eco-chip-unchanged-bad
+ECO_CHIP_COMPARE = for file in final.def final.v; do \
+                     if cmp -s $(CHIP_PNR_DIR)/$$file $(1)/$$file; then echo "same $$file $$(sha256sum < $(1)/$$file | cut -c1-16)"; \
+                     else echo "FAIL eco chip database: $(1)/$$file differs from $(CHIP_PNR_DIR)/$$file"; exit 1; fi; done; \
+                   echo "PASS eco chip database: DEF and netlist equal release 1.0's"
+
+eco-chip-unchanged: $(ECO_CHIP_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/own
+	@($(call ECO_CHIP_COMPARE,$(ECO_CHIP_DIR))) > $(ECO_DIR)/own/chip_unchanged.log 2>&1 || true
+	@cat $(ECO_DIR)/own/chip_unchanged.log
+	@$(call own_record,eco_chip_database,$(ECO_DIR)/own/chip_unchanged.log,$$(tail -n 1 $(ECO_DIR)/own/chip_unchanged.log | sed 's/^FAIL [^:]*: //'))
+
+eco-chip-unchanged-bad: $(ECO_CHIP_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/chip_bad
+	cp $(ECO_CHIP_DIR)/final.v $(ECO_DIR)/chip_bad/
+	awk '!moved && /^    - u_pad_irq / { sub(/\( [0-9]+ /, "( 1000 "); moved = 1 } { print }' $(ECO_CHIP_DIR)/final.def \
+	  > $(ECO_DIR)/chip_bad/final.def
+	@($(call ECO_CHIP_COMPARE,$(ECO_DIR)/chip_bad)) > $(ECO_DIR)/chip_bad/compare.log 2>&1 \
+	  && { echo "eco-chip-unchanged-bad: the moved pad passed"; exit 1; } || tail -n 1 $(ECO_DIR)/chip_bad/compare.log

@@ -11,7 +11,7 @@ core_report = "build/signoff/munia_core_eco/report.json"   # the ECO core's whol
 
 [files]
 synth = "build/chip/synth/munia_chip.v"
-def = "build/chip/pnr/final.def"
+def = "build/eco/chip/pnr/final.def"          # a copy of release 1.0's chip database
 gds = "build/eco/chip/pnr/final.gds"
 
 # FROZEN AGAINST RELEASE 1.0
