@@ -17,8 +17,9 @@ include mk/synth.mk
 include mk/pnr.mk
 include mk/chip.mk
 include mk/check.mk
-include mk/handoff.mk
 include mk/eco.mk
+include mk/handoff.mk
+include mk/eco_checks.mk
 
 .PHONY: all test signoff clean
 all: place

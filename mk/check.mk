@@ -7,13 +7,15 @@ SIGNOFF_OUT := $(BUILD)/signoff
 ci: ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
 	@echo "ci: 6 passed, 0 failed"
 
-ci-descriptions:
+# The ECO's descriptions name the patched copy, so it is made first.
+ci-descriptions: eco-src
 	python3 scripts/design_json.py --check
 
-# From the RTL freeze on, the core's bench runs with coverage.
-ci-function: chip-views
+# From the RTL freeze on, the core's bench runs with coverage. The ECO core's bench runs on the patched copy.
+ci-function: chip-views eco-src
 	signoff run signoff/munia_chip.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
 	signoff run signoff/munia_core.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_core_function
+	signoff run signoff/munia_core_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_core_eco_function
 
 ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad own-antenna-bad decap-figures-bad
 
@@ -26,8 +28,9 @@ ci-early: place chip-views chip-early
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
 
 # FULL SIGN-OFF
-# Both levels from a clean checkout to GDS, the core's run before the chip's, then the project's own checks.
-# SIGNOFF_FLAGS=--release gives both levels the release bars.
+# Both levels of release 1.0 from a clean checkout to GDS, the core's run before the chip's, then the project's own
+# checks; then ECO 1 on release 1.0's core and both of its levels in the same way (signoff-eco).
+# SIGNOFF_FLAGS=--release gives every level the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
@@ -36,6 +39,7 @@ signoff:
 	$(MAKE) own-checks
 	$(MAKE) clock-figures
 	$(MAKE) timing-reports
+	$(MAKE) signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # OWN CHECKS
 # Scripts of our own for what sign-off does not measure. Each prints PASS, FAIL or N/A on its last line. A miss on
@@ -45,6 +49,8 @@ OWN_DIR       := $(BUILD)/own
 OWN_NETLIST   ?= $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/6_place.v)
 OWN_DEF       ?= $(firstword $(wildcard $(PNR_DIR)/final.def) $(PNR_DIR)/6_place.def)
 PENDING       := signoff/pending
+OWN_KEY_PREFIX ?=
+GATE_BENCH_DIR ?= tb/gate
 CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 GATE_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -55,8 +61,8 @@ GATE_MODELS   := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 # OWN_TOP = munia_chip runs the benches on the chip's netlist, whose OWN_NETLIST then names the core's netlist too.
 OWN_TOP       ?= munia_core
 TOP_MODELS     = $(if $(filter munia_chip,$(OWN_TOP)),+define+DUT_MODULE=munia_chip +define+CORE=dut.u_core \
-                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v tb/gate/bondpad_70x70.v)
-GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS) $(TOP_MODELS)
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v $(GATE_BENCH_DIR)/bondpad_70x70.v)
+GATE_SIM       = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+$(GATE_BENCH_DIR) $(GATE_MODELS) $(TOP_MODELS)
 SLEW_SDCS     := constraints/munia_core.sdc constraints/munia_chip.sdc
 CORE_SIGNOFF  := $(SIGNOFF_OUT)/munia_core
 CHIP_SIGNOFF  := $(SIGNOFF_OUT)/munia_chip
@@ -64,12 +70,13 @@ CHIP_DEF      ?= $(CHIP_PNR_DIR)/final.def
 
 # $(call own_record,KEY,LOG,REASON): the log's last verdict line decides (the simulator may print its warning
 # summary after the bench's verdict); a log without one fails. A miss sets the row KEY of the pending list to
-# REASON and fails the recipe; a pass or N/A removes the row.
+# REASON and fails the recipe; a pass or N/A removes the row. OWN_KEY_PREFIX goes in front of every key, so that
+# the checks on another layout keep rows of their own.
 define own_record
 last="$$(grep -E '^(PASS|FAIL|N/A|BENCH PASS|BENCH FAIL)' $(2) | tail -n 1)"; echo "$${last:-no verdict line in $(2)}"; \
 case "$$last" in \
-  PASS*|N/A*|"BENCH PASS") python3 scripts/pending.py $(PENDING) $(1) ;; \
-  *) python3 scripts/pending.py $(PENDING) $(1) "$(3)"; exit 1 ;; \
+  PASS*|N/A*|"BENCH PASS") python3 scripts/pending.py $(PENDING) $(OWN_KEY_PREFIX)$(1) ;; \
+  *) python3 scripts/pending.py $(PENDING) $(OWN_KEY_PREFIX)$(1) "$(3)"; exit 1 ;; \
 esac
 endef
 
@@ -92,7 +99,7 @@ own-scan:
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(OWN_DEF) --order $(SCAN_DIR)/chains.txt --plusargs $(SCAN_DIR)/chains.plusargs \
 	  > $(SCAN_DIR)/scan.log 2>&1 \
-	  && $(GATE_SIM) $(OWN_NETLIST) tb/gate/scan_shift_tb.sv $(SIM_TOP_FLAG) scan_shift_tb $(SIM_SEED_FLAG) 1 \
+	  && $(GATE_SIM) $(OWN_NETLIST) $(GATE_BENCH_DIR)/scan_shift_tb.sv $(SIM_TOP_FLAG) scan_shift_tb $(SIM_SEED_FLAG) 1 \
 	  $$(cat $(SCAN_DIR)/chains.plusargs) >> $(SCAN_DIR)/scan.log 2>&1 || true
 	@grep '^scan' $(SCAN_DIR)/scan.log || true
 	@$(call own_record,$(SCAN_KEY),$(SCAN_DIR)/scan.log,$$(grep -m1 '^FAIL\|^FIGURE' $(SCAN_DIR)/scan.log | sed 's/^FIGURE scan_chain_lengths/shifted in/') against the layout's $$(sed 's/.*=//' $(SCAN_DIR)/chains.plusargs | tr '\n' ' ')registers; see $(SCAN_DIR)/scan.log)
@@ -107,7 +114,7 @@ own-scan-bad: own-scan
 	python3 scripts/netlist_fault.py $(OWN_NETLIST) $(OWN_DIR)/scan_bad/netlist.v --pin SCD \
 	  --instance '$(shell sed -n 3p $(OWN_DIR)/scan/chains.txt | awk '{print $$2}')' \
 	  --net-of '$(shell sed -n 2p $(OWN_DIR)/scan/chains.txt | awk '{print $$2}')'
-	$(GATE_SIM) $(OWN_DIR)/scan_bad/netlist.v tb/gate/scan_shift_tb.sv $(SIM_TOP_FLAG) scan_shift_tb $(SIM_SEED_FLAG) 1 \
+	$(GATE_SIM) $(OWN_DIR)/scan_bad/netlist.v $(GATE_BENCH_DIR)/scan_shift_tb.sv $(SIM_TOP_FLAG) scan_shift_tb $(SIM_SEED_FLAG) 1 \
 	  $$(cat $(OWN_DIR)/scan/chains.plusargs) > $(OWN_DIR)/scan_bad/scan.log 2>&1 || true
 	@grep '^scan shift: chain 0' $(OWN_DIR)/scan_bad/scan.log
 	@test "$$(tail -n 1 $(OWN_DIR)/scan_bad/scan.log)" = "BENCH FAIL" \
@@ -116,12 +123,14 @@ own-scan-bad: own-scan
 
 # SCAN CAPTURE
 # Random states go into the chains, one clock pulse runs with scan_en low, and every unloaded bit is compared with
-# the next state of the netlist before scan, whose registers have the same names and are forced to the same state.
+# the next state of the netlist before scan (CAPTURE_REFERENCE), whose registers have the same names and are forced
+# to the same state.
 # A bit that the reference leaves unknown, because it depends on an SRAM capture register (on no chain), is counted
 # and not compared. CAPTURE_NAME names the folder and the pending key.
 CAPTURE_NAME     ?= capture
 CAPTURE_PATTERNS ?= 32
-CAPTURE_REFERENCE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+tb/gate $(GATE_MODELS)
+CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
+CAPTURE_REFERENCE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+$(GATE_BENCH_DIR) $(GATE_MODELS)
 
 # $(call capture_run,FOLDER,MAP_OPTIONS): the chain map from the DEF, the reference run, then the run on the
 # stitched netlist, all into FOLDER/capture.log.
@@ -129,10 +138,10 @@ define capture_run
 @mkdir -p $(1)
 python3 scripts/scan_chains.py $(OWN_DEF) --order $(1)/chains.txt > $(1)/capture.log 2>&1 \
   && python3 scripts/capture_map.py $(1)/chains.txt $(lastword $(OWN_NETLIST)) $(1)/capture_map.svh $(2) >> $(1)/capture.log 2>&1 \
-  && $(CAPTURE_REFERENCE_SIM) +incdir+$(1) +define+CAPTURE_REFERENCE $(SYNTH_NETLIST) tb/gate/scan_capture_tb.sv \
+  && $(CAPTURE_REFERENCE_SIM) +incdir+$(1) +define+CAPTURE_REFERENCE $(CAPTURE_REFERENCE) $(GATE_BENCH_DIR)/scan_capture_tb.sv \
      $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt \
      >> $(1)/capture.log 2>&1 \
-  && $(GATE_SIM) +incdir+$(1) $(OWN_NETLIST) tb/gate/scan_capture_tb.sv $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 \
+  && $(GATE_SIM) +incdir+$(1) $(OWN_NETLIST) $(GATE_BENCH_DIR)/scan_capture_tb.sv $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 \
      +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt >> $(1)/capture.log 2>&1 || true
 @grep '^scan capture\|^capture map\|^FAIL' $(1)/capture.log | head -n 24 || true
 endef
@@ -155,7 +164,7 @@ own-capture-bad:
 # UNKNOWN OUTPUTS AFTER RESET
 own-reset-x:
 	@mkdir -p $(OWN_DIR)/reset_x
-	$(GATE_SIM) $(OWN_NETLIST) tb/gate/reset_x_tb.sv $(SIM_TOP_FLAG) reset_x_tb $(SIM_SEED_FLAG) 1 \
+	$(GATE_SIM) $(OWN_NETLIST) $(GATE_BENCH_DIR)/reset_x_tb.sv $(SIM_TOP_FLAG) reset_x_tb $(SIM_SEED_FLAG) 1 \
 	  > $(OWN_DIR)/reset_x/reset_x.log 2>&1 || true
 	@grep '^reset x' $(OWN_DIR)/reset_x/reset_x.log | head -20 || true
 	@$(call own_record,own_reset_unknown,$(OWN_DIR)/reset_x/reset_x.log,$$(grep -m1 'samples of the control outputs' $(OWN_DIR)/reset_x/reset_x.log | cut -d: -f2-) after the chip reset; see $(OWN_DIR)/reset_x/reset_x.log)
@@ -165,7 +174,7 @@ own-reset-x-bad:
 	@mkdir -p $(OWN_DIR)/reset_x_bad
 	python3 scripts/netlist_fault.py $(OWN_NETLIST) $(OWN_DIR)/reset_x_bad/netlist.v --instance 'u_bist.done_q*' \
 	  --pin RESET_B --net "1'b1"
-	$(GATE_SIM) $(OWN_DIR)/reset_x_bad/netlist.v tb/gate/reset_x_tb.sv $(SIM_TOP_FLAG) reset_x_tb $(SIM_SEED_FLAG) 1 \
+	$(GATE_SIM) $(OWN_DIR)/reset_x_bad/netlist.v $(GATE_BENCH_DIR)/reset_x_tb.sv $(SIM_TOP_FLAG) reset_x_tb $(SIM_SEED_FLAG) 1 \
 	  > $(OWN_DIR)/reset_x_bad/reset_x.log 2>&1 || true
 	@grep -m 3 '^reset x' $(OWN_DIR)/reset_x_bad/reset_x.log
 	@test "$$(tail -n 1 $(OWN_DIR)/reset_x_bad/reset_x.log)" = "BENCH FAIL" && grep -q 'bist_done is unknown' $(OWN_DIR)/reset_x_bad/reset_x.log \
@@ -179,7 +188,7 @@ own-reset-x-bad:
 BIST_NAME ?= bist
 own-bist:
 	@mkdir -p $(OWN_DIR)/$(BIST_NAME)
-	$(GATE_SIM) $(OWN_NETLIST) tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 \
+	$(GATE_SIM) $(OWN_NETLIST) $(GATE_BENCH_DIR)/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 \
 	  > $(OWN_DIR)/$(BIST_NAME)/bist.log 2>&1 || true
 	@grep '^bist' $(OWN_DIR)/$(BIST_NAME)/bist.log || true
 	@$(call own_record,own_$(BIST_NAME),$(OWN_DIR)/$(BIST_NAME)/bist.log,$$(grep -m1 '^FIGURE bist_runs_wrong' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) of 19 runs wrong and the clean run took $$(grep -m1 '^FIGURE bist_cycles' $(OWN_DIR)/$(BIST_NAME)/bist.log | cut -d' ' -f3) cycles; see $(OWN_DIR)/$(BIST_NAME)/bist.log)
@@ -192,7 +201,7 @@ own-bist-bad:
 	@mkdir -p $(OWN_DIR)/bist_bad
 	python3 scripts/netlist_fault.py $(OWN_NETLIST) $(OWN_DIR)/bist_bad/netlist.v \
 	  --instance 'u_engine.u_coef0.rd_data[5]*' --pin D --net "1'b0"
-	$(GATE_SIM) $(OWN_DIR)/bist_bad/netlist.v tb/gate/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 +runs=clean \
+	$(GATE_SIM) $(OWN_DIR)/bist_bad/netlist.v $(GATE_BENCH_DIR)/bist_tb.sv $(SIM_TOP_FLAG) bist_tb $(SIM_SEED_FLAG) 1 +runs=clean \
 	  > $(OWN_DIR)/bist_bad/bist.log 2>&1 || true
 	@grep '^bist' $(OWN_DIR)/bist_bad/bist.log
 	@test "$$(tail -n 1 $(OWN_DIR)/bist_bad/bist.log)" = "BENCH FAIL" && grep -q 'BIST_RESULT 00000001' $(OWN_DIR)/bist_bad/bist.log \
@@ -353,9 +362,13 @@ own-antenna-bad: $(ANTENNA_DECK) $(ANTENNA_DIR)/case.gds
 # CLOCK FIGURES
 # Insertion delay and skew at the port registers, and each SRAM's clock against its capture registers, from both
 # levels' sign-off layouts for the integration notes. No limit binds these figures, so a complete run ends N/A.
+# CLOCK_REGISTERS (register names, a bit or a range such as u_regs.erased_q[3:0]) adds each such register's
+# insertion delay against the other sinks of its clock leaf.
 .PHONY: clock-figures clock-figures-bad
+CLOCK_REGISTERS ?=
 CLOCK_FIGURES_INPUTS = CLOCK_CHIP_NETLIST=$(CHIP_SIGNOFF)/layout/final.v CLOCK_CORE_NETLIST=$(CORE_SIGNOFF)/layout/final.v \
-                       CLOCK_CHIP_SPEF_DIR=$(CHIP_SIGNOFF)/parasitics CLOCK_CORE_SPEF_DIR=$(CORE_SIGNOFF)/parasitics
+                       CLOCK_CHIP_SPEF_DIR=$(CHIP_SIGNOFF)/parasitics \
+                       CLOCK_CORE_SPEF_DIR=$(CORE_SIGNOFF)/parasitics$(if $(CLOCK_REGISTERS), CLOCK_REGISTERS='$(CLOCK_REGISTERS)')
 
 clock-figures:
 	@mkdir -p $(OWN_DIR)/clock_figures

@@ -25,6 +25,11 @@ set interfaces {
 set static_ports {rst_n scan_en test_mode}
 set expected_clocks {clk dd_clk_div dd_clk afe_clk fr_clk spi_sclk}
 
+# LISTED REGISTERS
+# Registers named in CLOCK_REGISTERS, each a bit (u_regs.irq_q, u_regs.erased_q[2]), a range (u_regs.erased_q[3:0])
+# or a whole vector (u_regs.erased_q), get a table of their insertion delay against the other sinks of their leaf.
+set listed_registers [flat_setting CLOCK_REGISTERS ""]
+
 # DRIVER
 if {[flat_setting CLOCK_LEVEL ""] eq ""} {
   set log_dir [flat_setting CLOCK_LOG_DIR build/own/clock_figures]
@@ -67,6 +72,7 @@ if {[flat_setting CLOCK_LEVEL ""] eq ""} {
     sinks     "^clock figure sinks (\\S+) (rise|fall) (registers|memories) (\[0-9\]+) $number $number\$" \
     group     "^clock figure group (\\S+) (\\S+) (rise|fall|none) (\[0-9\]+) $number $number\$" \
     memory    "^clock figure memory (\\S+) (\\S+) (\\S+) (rise|fall|none) $number (\[0-9\]+) $number $number\$" \
+    register  "^clock figure register (\\S+) (\\S+) (rise|fall|none) (\\S+) $number (\[0-9\]+) $number $number $number\$" \
     unclocked {^clock figure unclocked ([0-9]+)$}]
   set figures {}
   foreach mode $modes {
@@ -168,8 +174,13 @@ if {[flat_setting CLOCK_LEVEL ""] eq ""} {
             lappend problems "$where: no capture register found on the read data of [lindex $fields 0]"
           }
         }
+        foreach fields [figure $level $mode $corner register] {
+          if {[lindex $fields 2] eq "none"} {
+            lappend problems "$where: the listed register [lindex $fields 0] sees no clock"
+          }
+        }
       }
-      foreach kind {sinks group memory} key_fields {3 3 4} count_at {0 0 1} {
+      foreach kind {sinks group memory register} key_fields {3 3 4 3} count_at {0 0 1 2} {
         set core_rows [keyed core $mode $corner $kind $key_fields]
         set chip_rows [keyed chip $mode $corner $kind $key_fields]
         if {[lsort [dict keys $core_rows]] ne [lsort [dict keys $chip_rows]]} {
@@ -195,6 +206,9 @@ if {[flat_setting CLOCK_LEVEL ""] eq ""} {
   lappend lines "'core pin' counts from the clock at the core's own port on the core alone, 'pad' from the chip's pad on the"
   lappend lines "flat chip, and a generated clock from its master's edge. Both include the SDC's drive cell at the port."
   lappend lines "Edge is the clock's edge that triggers the sink. Skew is max - min."
+  if {$listed_registers ne ""} {
+    lappend lines "Each listed register stands against the other sinks of its clock leaf: their mean, and their spread (max - min)."
+  }
   foreach mode $modes {
     foreach corner $corners {
       lappend lines ""
@@ -327,6 +341,31 @@ if {[flat_setting CLOCK_LEVEL ""] eq ""} {
       set unclocked [lindex [figure core $mode $corner unclocked] 0 0]
       if {$unclocked > 0} {
         lappend lines "$unclocked register clock pins of the core see no clock in $mode."
+      }
+
+      # LISTED REGISTERS
+      # Register minus the mean of the other sinks on its leaf: negative where the register is clocked earlier.
+      if {$listed_registers ne ""} {
+        lappend lines ""
+        set row "%-24s %-22s %-9s %-5s %6s %8s %8s %8s %8s %8s %8s %8s %8s"
+        lappend lines [format $row "" "" "" "" "" "core pin" "" "" "" pad "" "" ""]
+        lappend lines [format $row Register "Clock leaf" Clock Edge Others register others others register \
+          register others others register]
+        lappend lines [format $row "" "" "" "" "" "" mean spread "- mean" "" mean spread "- mean"]
+        set chip_registers [keyed chip $mode $corner register 3]
+        dict for {key core_values} [keyed core $mode $corner register 3] {
+          lassign $key name clock edge
+          set columns {}
+          foreach values [list $core_values [dict get $chip_registers $key]] {
+            lassign $values leaf latency count mean low high
+            if {$count > 0} {
+              lappend columns $latency $mean [format %.3f [expr {$high - $low}]] [format %.3f [expr {$latency - $mean}]]
+            } else {
+              lappend columns $latency - - -
+            }
+          }
+          lappend lines [format $row $name [lindex $core_values 0] $clock $edge [lindex $core_values 2] {*}$columns]
+        }
       }
     }
   }
@@ -652,6 +691,99 @@ dict for {cell_name cell} $memory_cells {
       }
       set counted [expr {[llength $values] > 0 ? [range_of $values] : "0 0.000 0.000"}]
       puts [format "clock figure memory %s %s %s %.3f %s" $cell_name [lindex [split $launch /] end] $key $arrival $counted]
+    }
+  }
+}
+
+# LISTED REGISTERS
+# Each listed register's clock pin against the other sinks on its net, the leaf of the tree. A name that matches
+# no register stops the session.
+proc register_bits {entry} {
+  if {![regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $entry -> name first last]} {
+    return [list $entry]
+  }
+  set bits {}
+  for {set bit [expr {min($first, $last)}]} {$bit <= max($first, $last)} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# The register's name in the RTL: the cell's name inside the core, without escapes or the suffix that synthesis
+# gives the flop's kind ($_DFF_PN0_).
+proc register_name {cell_name} {
+  global level core_instance
+  if {$level eq "chip"} {
+    set cell_name [string range $cell_name [string length $core_instance/] end]
+  }
+  regsub {\$.*$} [string map {\\ ""} $cell_name] "" name
+  return $name
+}
+
+proc register_matches {name bit} {
+  if {$name eq $bit} {
+    return 1
+  }
+  set prefix "$bit\["
+  return [expr {[string first $prefix $name] == 0 && [regexp {^[0-9]+\]$} [string range $name [string length $prefix] end]]}]
+}
+
+if {$listed_registers ne ""} {
+  set by_name {}
+  dict for {cell_name pin} $register_clock_pin {
+    dict set by_name [register_name $cell_name] $cell_name
+  }
+  foreach entry $listed_registers {
+    foreach bit [register_bits $entry] {
+      set matched [lsort -dictionary [lmap name [dict keys $by_name] {
+        if {![register_matches $name $bit]} {
+          continue
+        }
+        set name
+      }]]
+      if {[llength $matched] == 0} {
+        error "no register of the design matches $bit"
+      }
+      foreach name $matched {
+        set pin [dict get $register_clock_pin [dict get $by_name $name]]
+        set net [$pin net]
+        set leaf [expr {$net eq "NULL" ? "none" : [get_full_name $net]}]
+        set others {}
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          set other [$connected next]
+          if {$other ne $pin && ![$other is_hierarchical] && ![$other is_top_level_port] && ![$other is_driver]} {
+            lappend others $other
+          }
+        }
+        $connected finish
+        set arrivals [dict get $sink_latency [get_full_name $pin]]
+        if {[dict size $arrivals] == 0} {
+          puts [format "clock figure register %s none none %s 0.000 0 0.000 0.000 0.000" $name $leaf]
+          continue
+        }
+        dict for {key latency} $arrivals {
+          set values {}
+          foreach other $others {
+            set transition [active_transition $other]
+            if {$transition eq ""} {
+              set transition [lindex $key 1]
+            }
+            set other_arrivals [latencies $other $transition]
+            if {[dict exists $other_arrivals $key]} {
+              lappend values [dict get $other_arrivals $key]
+            }
+          }
+          if {[llength $values] > 0} {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set counted [format "%d %.3f %.3f %.3f" [llength $values] $mean [tcl::mathfunc::min {*}$values] \
+              [tcl::mathfunc::max {*}$values]]
+          } else {
+            set counted "0 0.000 0.000 0.000"
+          }
+          puts [format "clock figure register %s %s %s %s %.3f %s" $name {*}$key $leaf $latency $counted]
+        }
+      }
     }
   }
 }
