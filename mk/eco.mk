@@ -166,3 +166,16 @@ eco-chip-unchanged-bad: $(ECO_CHIP_DIR)/final.def
 	  > $(ECO_DIR)/chip_bad/final.def
 	@($(call ECO_CHIP_COMPARE,$(ECO_DIR)/chip_bad)) > $(ECO_DIR)/chip_bad/compare.log 2>&1 \
 	  && { echo "eco-chip-unchanged-bad: the moved pad passed"; exit 1; } || tail -n 1 $(ECO_DIR)/chip_bad/compare.log
+
+# SIGN-OFF OF THE ECO
+# The ECO core's run comes before the chip's, which reads its report. The own checks need both runs' parasitics and
+# drop, so they follow the chip's run even when it fails, and its verdict then decides.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) eco eco-chip-gds chip-views
+	signoff run -j $(PNR_THREADS) signoff/munia_core_eco.toml --out $(SIGNOFF_OUT)/munia_core_eco $(SIGNOFF_FLAGS)
+	signoff run signoff/munia_chip_eco.toml -j $(CHIP_THREADS) --out $(SIGNOFF_OUT)/munia_chip_eco $(SIGNOFF_FLAGS); \
+	  echo $$? > $(ECO_DIR)/chip_signoff.status
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-chip-unchanged
+	@exit $$(cat $(ECO_DIR)/chip_signoff.status)
