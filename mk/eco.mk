@@ -179,3 +179,7 @@ signoff-eco:
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-chip-unchanged
 	@exit $$(cat $(ECO_DIR)/chip_signoff.status)
+
+# Every failing case of the ECO's own checks.
+.PHONY: eco-own-checks-bad
+eco-own-checks-bad: eco-swept-bad eco-chip-unchanged-bad eco-clock-figures-bad

@@ -1,8 +1,14 @@
 # HAND-OFF
 # Every view that chip integration receives, collected into build/handoff/ with a manifest of sizes, SHA-256 sums and
 # the commit. The chip's parasitics are those of its sign-off run, so make signoff comes first; the timing reports
-# and the BIST and scan results are those that make signoff leaves in the own checks' folder.
+# and the BIST and scan results are those that make signoff leaves in the own checks' folder. The views are release
+# 1.1's, the ECO's core inside release 1.0's chip database.
 HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_CORE_GDS     := $(ECO_PNR_DIR)/final.gds
+HANDOFF_VIEWS        := $(ECO_VIEWS_DIR)
+HANDOFF_CHIP_GDS     := $(ECO_CHIP_DIR)/final.gds
+HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT)/munia_chip_eco
+HANDOFF_OWN          := $(ECO_DIR)/own
 HANDOFF_MODES := func bist shift capture
 HANDOFF_SPEF  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_CORE   = munia_core.gds munia_core.lef munia_core.v $(foreach c,slow typ fast,munia_core_$(c).lib munia_core_$(c).spef) \
@@ -13,32 +19,32 @@ HANDOFF_LIST   = $(addprefix core/,$(HANDOFF_CORE)) $(addprefix chip/,$(HANDOFF_
                  reports/timing/summary.txt reports/bist_chip.log reports/scan_chip.log reports/capture.log
 
 .PHONY: handoff
-handoff: $(PNR_DIR)/final.gds $(VIEW_FILES) $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib
+handoff: $(HANDOFF_CORE_GDS) $(ECO_VIEW_FILES) $(HANDOFF_CHIP_GDS) $(CHIP_VIEWS)/bondpad_70x70_slow.lib
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/core $(HANDOFF_DIR)/chip $(HANDOFF_DIR)/doc $(HANDOFF_DIR)/reports/timing
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/core/munia_core.gds
-	cp $(VIEWS_DIR)/munia_core.lef $(VIEWS_DIR)/munia_core.v $(VIEWS_DIR)/munia_core_*.lib $(VIEWS_DIR)/munia_core_*.spef \
-	  $(HANDOFF_DIR)/core/
-	cp $(CHIP_PNR_DIR)/final.gds $(HANDOFF_DIR)/chip/munia_chip.gds
+	cp $(HANDOFF_CORE_GDS) $(HANDOFF_DIR)/core/munia_core.gds
+	cp $(HANDOFF_VIEWS)/munia_core.lef $(HANDOFF_VIEWS)/munia_core.v $(HANDOFF_VIEWS)/munia_core_*.lib \
+	  $(HANDOFF_VIEWS)/munia_core_*.spef $(HANDOFF_DIR)/core/
+	cp $(HANDOFF_CHIP_GDS) $(HANDOFF_DIR)/chip/munia_chip.gds
 	cp $(CHIP_PNR_DIR)/final.v $(HANDOFF_DIR)/chip/munia_chip.v
 	for pair in $(HANDOFF_SPEF); do \
-	  test -f $(CHIP_SIGNOFF)/parasitics/$${pair#*:}.spef || { echo "handoff: no chip parasitics, run make signoff first"; exit 1; }; \
-	  cp $(CHIP_SIGNOFF)/parasitics/$${pair#*:}.spef $(HANDOFF_DIR)/chip/munia_chip_$${pair%%:*}.spef; done
+	  test -f $(HANDOFF_CHIP_SIGNOFF)/parasitics/$${pair#*:}.spef || { echo "handoff: no chip parasitics, run make signoff first"; exit 1; }; \
+	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$${pair#*:}.spef $(HANDOFF_DIR)/chip/munia_chip_$${pair%%:*}.spef; done
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_LEVEL=core TIMING_MODE=$$mode HANDOFF_NETLIST=$(VIEWS_DIR)/munia_core.v HANDOFF_SOURCE_SDC=$(CORE_SDC) \
+	  HANDOFF_LEVEL=core TIMING_MODE=$$mode HANDOFF_NETLIST=$(HANDOFF_VIEWS)/munia_core.v HANDOFF_SOURCE_SDC=$(CORE_SDC) \
 	    HANDOFF_SDC=$(HANDOFF_DIR)/core/munia_core_$$mode.sdc sta -no_init -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_DIR)/sdc_core_$$mode.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/sdc_core_$$mode.log; exit 1; }; \
 	  HANDOFF_LEVEL=chip TIMING_MODE=$$mode HANDOFF_NETLIST=$(CHIP_PNR_DIR)/final.v HANDOFF_SOURCE_SDC=$(CHIP_SDC) \
-	    HANDOFF_BONDPAD_LIB=$(CHIP_VIEWS)/bondpad_70x70_slow.lib HANDOFF_CORE_LIB=$(VIEWS_DIR)/munia_core_slow.lib \
+	    HANDOFF_BONDPAD_LIB=$(CHIP_VIEWS)/bondpad_70x70_slow.lib HANDOFF_CORE_LIB=$(HANDOFF_VIEWS)/munia_core_slow.lib \
 	    HANDOFF_SDC=$(HANDOFF_DIR)/chip/munia_chip_$$mode.sdc sta -no_init -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_DIR)/sdc_chip_$$mode.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/sdc_chip_$$mode.log; exit 1; }; \
 	done
 	rm -f $(HANDOFF_DIR)/sdc_*.log
 	cp doc/pad_order.rst $(HANDOFF_DIR)/doc/
-	-cp $(OWN_DIR)/timing_reports/*.rpt $(OWN_DIR)/timing_reports/summary.txt $(HANDOFF_DIR)/reports/timing/
-	-cp $(OWN_DIR)/bist_chip/bist.log $(HANDOFF_DIR)/reports/bist_chip.log
-	-cp $(OWN_DIR)/scan_chip/scan.log $(HANDOFF_DIR)/reports/scan_chip.log
-	-cp $(OWN_DIR)/capture/capture.log $(HANDOFF_DIR)/reports/capture.log
+	-cp $(HANDOFF_OWN)/timing_reports/*.rpt $(HANDOFF_OWN)/timing_reports/summary.txt $(HANDOFF_DIR)/reports/timing/
+	-cp $(HANDOFF_OWN)/bist_chip/bist.log $(HANDOFF_DIR)/reports/bist_chip.log
+	-cp $(HANDOFF_OWN)/scan_chip/scan.log $(HANDOFF_DIR)/reports/scan_chip.log
+	-cp $(HANDOFF_OWN)/capture/capture.log $(HANDOFF_DIR)/reports/capture.log
 	printf '%s\n' $(HANDOFF_LIST) > $(BUILD)/handoff_expected.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(BUILD)/handoff_expected.txt > $(BUILD)/handoff_manifest.log; \
 	  status=$$?; tail -n 1 $(BUILD)/handoff_manifest.log; exit $$status
