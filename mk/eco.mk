@@ -178,8 +178,39 @@ signoff-eco:
 	  echo $$? > $(ECO_DIR)/chip_signoff.status
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-chip-unchanged
+	$(MAKE) eco-mutants
 	@exit $$(cat $(ECO_DIR)/chip_signoff.status)
 
 # Every failing case of the ECO's own checks.
 .PHONY: eco-own-checks-bad
-eco-own-checks-bad: eco-swept-bad eco-chip-unchanged-bad eco-clock-figures-bad
+eco-own-checks-bad: eco-swept-bad eco-chip-unchanged-bad eco-clock-figures-bad eco-mutants-bad
+
+# MUTANTS IN THE ECO'S LOGIC
+# Sign-off's draw over the whole design seldom falls into the few lines that the ECO changed, so further draws are
+# made inside the register file alone (signoff/munia_core_eco_regs.toml), and every mutant of theirs that lies in
+# the ECO's logic must be caught. A draw whose survivor sits there must fail (tests/cases/eco_mutants).
+ECO_MUTANT_SEEDS ?= 1 2 3
+ECO_MUTANT_DRAWS  = $(foreach seed,$(ECO_MUTANT_SEEDS),$(SIGNOFF_OUT)/eco_mutants_regs$(seed)/mutants/mutants.csv)
+
+.PHONY: eco-mutants eco-mutants-bad
+eco-mutants:
+	@mkdir -p $(ECO_DIR)/own
+	for seed in $(ECO_MUTANT_SEEDS); do \
+	  signoff run -j $(THREADS) signoff/munia_core_eco_regs.toml --only mutants --seed $$seed \
+	    --out $(SIGNOFF_OUT)/eco_mutants_regs$$seed | tail -n 1; done
+	python3 scripts/eco_mutants.py eco/rtl.patch $(ECO_MUTANT_DRAWS) > $(ECO_DIR)/own/eco_mutants.log 2>&1 || true
+	@cat $(ECO_DIR)/own/eco_mutants.log
+	@$(call own_record,eco_mutants,$(ECO_DIR)/own/eco_mutants.log,$$(tail -n 1 $(ECO_DIR)/own/eco_mutants.log | sed 's/^FAIL [^:]*: //'))
+
+eco-mutants-bad:
+	@python3 scripts/eco_mutants.py eco/rtl.patch tests/cases/eco_mutants/mutants.csv > $(ECO_DIR)/eco_mutants_bad.log 2>&1 \
+	  && { echo "eco-mutants-bad: the survivor in the ECO's logic passed"; exit 1; } || tail -n 1 $(ECO_DIR)/eco_mutants_bad.log
+
+# Picture of the changed area for the record.
+.PHONY: eco-image
+eco-image: $(ECO_PNR_DIR)/final.odb scripts/eco_image.tcl
+	IMAGE_DEF=$(ECO_PNR_DIR)/final.def IMAGE_CHANGES=$(ECO_PNR_DIR)/reports/eco_changes.txt \
+	  IMAGE_PNG=$(ECO_PNR_DIR)/reports/eco_area.png IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/eco_image.tcl > $(ECO_PNR_DIR)/logs/image.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/logs/image.log; exit 1; }
+	@grep '^eco image' $(ECO_PNR_DIR)/logs/image.log
