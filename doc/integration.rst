@@ -7,6 +7,31 @@ and it is signed off by itself (run pnr-11). ``munia_chip`` places it once, as `
 the pads and 43 antenna diodes. Both levels gave SIGNOFF PASS with the release bars on commit f2bbd0d, and again in
 the run of release 1.0 (commit 4dbbbe1, a clean checkout that rebuilt both layouts exactly).
 
+Release 1.1 is release 1.0 with ECO 1, which adds the erasure onset bits (``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 9:6)
+and the ID 0x4D520002 (see *Interface specification*, section "Registers"). It changes the inside of the core
+partition only. An integrator of release 1.0 updates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1
+   * - software
+     - reads ID 0x4D520002 and may enable and clear bits 9:6; bits 5:0 behave as before
+   * - ``core/munia_core.gds``, ``core/munia_core.v``
+     - new (237 cells added, 82 removed, no cell of release 1.0 moved or resized)
+   * - ``core/munia_core_{slow,typ,fast}.lib`` and ``.spef``
+     - new; pin timing moves by a few picoseconds (``runs/eco-1.rst``)
+   * - ``core/munia_core.lef``
+     - unchanged: SHA-256 ``b8def4e20fe9dab8310495ed85558f5ed637c08ef76529e309e4355a153a6165``, as in release 1.0
+   * - ``core/munia_core_*.sdc``
+     - unchanged constraints
+   * - chip database, pad ring, pinout, outline, supplies, clocks, modes
+     - unchanged; the chip's GDS changes only inside the core
+   * - scan chains
+     - 947, 948, 947 and 947 flops (were 944, 945, 944, 944)
+
 We hand over the views of both levels, the pad-order table and the reports below. Figures in these notes come from
 runs pnr-11 and chip-05 unless a row names another run.
 
@@ -565,6 +590,11 @@ loads a random state through the four chains, gives one capture clock with ``sca
 114,895 bits compared with the next state of the synthesized netlist before scan, none wrong, and 5,969 bits that
 depend on the unchained SRAM capture registers left uncompared (``runs/bist_scan_results.txt``). We deliver no test
 patterns.
+
+In release 1.1 the ECO put three new flops into each chain, which then hold 947, 948, 947 and 947 flops; a full load
+takes 948 shift cycles. The same shift and capture tests passed on the ECO's netlists (``make eco-own-checks``,
+``runs/release-1.1.rst``): 113,790 bits compared, none wrong, 7,458 left uncompared, more than before because the
+random states fall on other registers once the chains are longer.
 
 Open items
 ----------

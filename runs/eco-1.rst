@@ -1,0 +1,137 @@
+ECO 1: erasure onset interrupt
+==============================
+
+ECO 1 adds an erasure onset event per pair to ``IRQ_STATUS`` and ``IRQ_ENABLE`` (bits 9:6) and the ID 0x4D520002,
+as a change on release 1.0's routed core (run pnr-11). Release 1.0's RTL and scripts are unchanged: the patches in
+``eco/`` go onto a copy, the copy is synthesized with the release's script, and ``flow/eco_function.tcl`` edits the
+release's routed database. ``make eco`` runs it all from committed files; the release's database is rebuilt first.
+The figures below come from that flow at commit 2b25f17 (run **eco-1**) and from its sign-off runs, and the same
+layouts came out of the clean release 1.1 run (``runs/release-1.1.rst``).
+
+Size of the change
+------------------
+
+The changed registers are the twelve new ones (``erased_q[3:0]``, ``irq_status_q[9:6]``, ``irq_enable_q[9:6]`` of
+the register file), ``irq_q`` and the SPI read-data bits 0, 1 (the ID) and 6 to 9. ``scripts/eco_cones.py`` counted
+their fan-in cones in the patched netlist before the ECO script was written
+(``build/eco/core/pnr/eco_cones.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Register
+     - Cone cells
+   * - ``u_regs.erased_q[0..3]``
+     - 0 each (the detector's flag drives D)
+   * - ``u_regs.irq_enable_q[6..9]``
+     - 15, 13, 13, 14
+   * - ``u_regs.irq_status_q[6..9]``
+     - 13 each
+   * - ``u_regs.irq_q``
+     - 7
+   * - ``u_spi.read_data_q[0, 1, 6, 7, 8, 9]``
+     - 72, 79, 68, 67, 72, 65
+   * - all cones, each cell counted once
+     - 214, plus 12 registers: 226
+
+The read-data cones copy the address decode, so the patch is near the plan's estimate of 170 to 200 cells and far
+above its first guess of 12 flops and under 60 other cells. The goal on ``cells_added`` in
+``signoff/munia_core_eco.toml`` is this count with the buffers that repair added (ER-3).
+
+What the script changed
+-----------------------
+
+The record is ``build/eco/core/pnr/reports/eco_changes.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Count
+   * - cells added
+     - 237: 214 cone cells, 12 scan flops, 11 repair buffers (6 on nets whose fanout the new loads took over the
+       limit: the three SPI command bits that form the address, three scan-enable leaves; 3 for capacitance, 2 for
+       slew); no hold cell
+   * - cells swept
+     - 82, every one in a single old cone: ``irq_q`` 4, read-data bits 0, 1, 6, 7, 8, 9: 17, 15, 12, 12, 12, 10
+   * - cells resized or moved
+     - 0 (every start cell locked, ``setDoNotTouch`` through the repairs)
+   * - nets routed again
+     - 447 by the script (pins changed or moved); sign-off counts 588 nets whose wiring differs
+   * - scan chains
+     - 944, 945, 944, 944 before; 947, 948, 947, 947 after, three new flops in each chain
+   * - core LEF
+     - byte for byte the release's (SHA-256 ``b8def4e2...``)
+
+Each new flop hangs on the nearest ``clk`` leaf that had fewer than 8 loads and leads to the ``clk`` port through
+buffers alone; eleven leaves now carry 8 loads and one carries 7. The farthest flop sits 92 um from its leaf's sinks
+(``irq_status_q[9]``). Each new flop goes into a chain just ahead of the nearest register of that chain that is no
+synchronizer's second stage. Chain 3 runs in the south band, so its three flops take scan wires of 414 to 443 um;
+shift runs at 25 MHz and their hold was over 0.18 ns in the flow.
+
+The release's whole-design hold repair padded about 90 of the release's endpoints (SRAM inputs mostly) on a first
+try, although sign-off had passed them with 0.14 ns to spare. The script therefore adds delay cells only at the
+ECO's own endpoints (new flops' data and scan inputs, changed registers' data inputs, the scan inputs it rewired)
+where the flow's hold is under 0.15 ns; none was needed, the least being 0.182 ns.
+
+Timing before and after
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0 (pnr-11)
+     - ECO 1
+     - Source
+   * - setup, slow, flow's extraction
+     - +0.742 ns
+     - +0.735 ns
+     - ``final_wns.rpt``
+   * - hold, fast, flow's extraction
+     - +0.168 ns
+     - +0.168 ns
+     - ``final_wns.rpt``
+   * - setup, every mode, sign-off
+     - +0.837 ns
+     - +0.823 ns
+     - sign-off of each
+   * - hold, every mode and corner, sign-off
+     - +0.142 ns
+     - +0.142 ns
+     - sign-off of each
+   * - power on the workload
+     - 62.45 mW
+     - 62.55 mW
+     - sign-off of each
+
+Adding a flop to a leaf slows that leaf. Leaves 516 and 518 came 21 and 25 ps later at the slow corner, which moved
+the skew of the status outputs (``u_bist.done_q`` and ``fail_q`` sit on them) from 0.024 to 0.048 ns and took 14 ps
+of flat setup slack; the clk tree's latest arrival is unchanged. The ``spi_sclk`` registers read 12 ps later at the
+slow corner, although no sink was added to that tree and only one of its leaves was redrawn by the router; the new
+wires beside its trunk are the likely cause, which was not traced further. The SPI clock has 100 ns.
+
+Picture
+-------
+
+``runs/eco-1_area.png`` (``scripts/eco_image.tcl``): the SRAMs, the 237 added cells and the wires of their nets,
+framed around them; the release's other cells and wires are left out of the picture. The cluster in the centre band
+is the register file's new logic; the wires to the south are the chain 3 scan wires and the SPI read data.
+
+Chip
+----
+
+The chip keeps release 1.0's database; ``build/eco/chip/pnr/final.def`` is a copy of it, and the chip's GDS is
+merged again with the ECO core's GDS. Sign-off 1.6d refuses a frozen start whose content equals the final layout
+("frozen.start is the final layout itself"), so the chip's frozen check and its goals stand pending as a tool row;
+``make eco-chip-unchanged`` shows the DEF and netlist equal to release 1.0's byte for byte.
+
+Not checked or left open
+------------------------
+
+- The exact cycle in which the engine reset begins cannot be seen at the pins, so the bench does not place an onset
+  in that cycle (``tb/README.rst``); the RTL sets the onset's bit and the reset leaves it.
+- The scan chain order now has three long hops in chain 3; no limit binds scan wire length.
