@@ -28,18 +28,25 @@ ci-early: place chip-views chip-early
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
 
 # FULL SIGN-OFF
-# Both levels of release 1.0 from a clean checkout to GDS, the core's run before the chip's, then the project's own
-# checks; then ECO 1 on release 1.0's core and both of its levels in the same way (signoff-eco).
-# SIGNOFF_FLAGS=--release gives every level the release bars.
+# Every layout from a clean checkout to GDS first: both levels of release 1.0, then ECO 1 on release 1.0's core and
+# its chip. Then release 1.0's runs (the core's before the chip's, then the project's own checks) and the ECO's
+# (signoff-eco), which share no file and go side by side under make -j. SIGNOFF_FLAGS=--release gives every level
+# the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-layouts signoff-release
 signoff:
+	$(MAKE) signoff-layouts
+	$(MAKE) signoff-release signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+signoff-layouts: $(PNR_DIR)/final.gds $(VIEW_FILES) $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib \
+    $(CHIP_SYNTH_NETLIST) eco-layouts
+
+signoff-release:
 	$(MAKE) signoff-core SIGNOFF_CORE_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) chip-signoff SIGNOFF_CHIP_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) own-checks
 	$(MAKE) clock-figures
 	$(MAKE) timing-reports
-	$(MAKE) signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # OWN CHECKS
 # Scripts of our own for what sign-off does not measure. Each prints PASS, FAIL or N/A on its last line. A miss on

@@ -170,7 +170,9 @@ eco-chip-unchanged-bad: $(ECO_CHIP_DIR)/final.def
 # SIGN-OFF OF THE ECO
 # The ECO core's run comes before the chip's, which reads its report. The own checks need both runs' parasitics and
 # drop, so they follow the chip's run even when it fails, and its verdict then decides.
-.PHONY: signoff-eco
+.PHONY: signoff-eco eco-layouts
+eco-layouts: eco eco-chip-gds
+
 signoff-eco:
 	$(MAKE) eco eco-chip-gds chip-views
 	signoff run -j $(PNR_THREADS) signoff/munia_core_eco.toml --out $(SIGNOFF_OUT)/munia_core_eco $(SIGNOFF_FLAGS)
