@@ -14,6 +14,21 @@ munia_chip,setup_slack_ns,1.66588
 munia_chip,synth_cells,43
 munia_chip,timed_endpoints,108
 munia_chip,wire_length_um,16649.7
+munia_chip_eco,bench_cycles_per_pair_symbol,24
+munia_chip_eco,cell_area_um2,234.058
+munia_chip_eco,core_area_um2,2.76989e+06
+munia_chip_eco,die_area_um2,5.45675e+06
+munia_chip_eco,excepted_endpoints,92
+munia_chip_eco,exceptions,11
+munia_chip_eco,hold_slack_ns,0.464031
+munia_chip_eco,max_delays_ns,21.426
+munia_chip_eco,multicycles,6
+munia_chip_eco,period_ns,7.142
+munia_chip_eco,power_mw,67.3459
+munia_chip_eco,setup_slack_ns,1.66588
+munia_chip_eco,synth_cells,43
+munia_chip_eco,timed_endpoints,108
+munia_chip_eco,wire_length_um,16649.7
 munia_core,bench_cycles_per_pair_symbol,24
 munia_core,cell_area_um2,488939
 munia_core,core_area_um2,2.40788e+06
@@ -29,3 +44,18 @@ munia_core,setup_slack_ns,0.836604
 munia_core,synth_cells,22960
 munia_core,timed_endpoints,48515
 munia_core,wire_length_um,1.61636e+06
+munia_core_eco,bench_cycles_per_pair_symbol,24
+munia_core_eco,cell_area_um2,490842
+munia_core_eco,core_area_um2,2.40788e+06
+munia_core_eco,die_area_um2,2.45345e+06
+munia_core_eco,excepted_endpoints,1796
+munia_core_eco,exceptions,15
+munia_core_eco,hold_slack_ns,0.141806
+munia_core_eco,max_delays_ns,21.426
+munia_core_eco,multicycles,6
+munia_core_eco,period_ns,7.142
+munia_core_eco,power_mw,62.5523
+munia_core_eco,setup_slack_ns,0.822594
+munia_core_eco,synth_cells,22881
+munia_core_eco,timed_endpoints,48659
+munia_core_eco,wire_length_um,1.63079e+06
