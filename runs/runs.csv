@@ -32,3 +32,10 @@ pnr-11,munia_core,synthesis at 6bba186 (22960 cells),flow/settings.tcl,signoff,0
 chip-05,munia_chip,chip synthesis at 0f963b8 (43 signal pads and u_core),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
 release-1.0,munia_core,synthesis in a clean checkout of 4dbbbe1 (22960 cells; as pnr-11),flow/settings.tcl,signoff,0.84,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.2,1281027,34.5,33.8
 release-1.0,munia_chip,chip synthesis in a clean checkout of 4dbbbe1 (as chip-05),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+eco-1,munia_core,synthesis of the patched copy at 2b25f17 (22881 cells; cones 214 and 12 registers),flow/eco_function.tcl on pnr-11,eco,0.74,0.00,0.17,0,0,0,0,2258.9 x 1066.0,53.3,1282930,,
+eco-1,munia_core,synthesis of the patched copy at 2b25f17 (22881 cells),flow/eco_function.tcl on pnr-11,signoff,0.82,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.3,1282930,,
+eco-1,munia_chip,release 1.0's chip database (chip-05) with the ECO core,flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+release-1.1,munia_core,synthesis in a clean checkout of e26e770 (22960 cells; as pnr-11),flow/settings.tcl,signoff,0.84,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.2,1281027,34.5,33.8
+release-1.1,munia_chip,chip synthesis in a clean checkout of e26e770 (as chip-05),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+release-1.1,munia_core_eco,patched copy in a clean checkout of e26e770 (22881 cells; as eco-1),flow/eco_function.tcl on pnr-11,signoff,0.82,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.3,1282930,,
+release-1.1,munia_chip_eco,release 1.0's chip database with the ECO core (as eco-1),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
