@@ -182,4 +182,14 @@ Not run
 -------
 
 ``make own-checks-bad`` and ``make eco-own-checks-bad`` (the failing cases) and the decap figures are not part of
-``make signoff``; they ran afterwards (below).
+``make signoff``. The failing cases ran afterwards in the same checkout (3 min 26 s): each of the twelve release
+cases and the four ECO cases (the swept list short of one gate, a chip DEF with one pad moved, the ECO's registers
+named on release 1.0's layouts, a survivor in the ECO's logic) failed as it must. The decap figures of the ECO
+layout (2.69 nF at typical) come from the script run on run eco-1's DEF, the same DEF.
+
+Later commits
+-------------
+
+Commit f0c0ab8, after this run, strengthens the ECO's bench for survivors of the register-file draws; it changes no
+layout. The ECO core's function checks and ``make eco-mutants`` ran again on it in the working checkout (README,
+"Closed and open").
