@@ -509,7 +509,6 @@ foreach endpoint $endpoints {
     if {$slack >= $eco_hold_margin} {
       break
     }
-    lassign [split $endpoint /] inst_name pin
     set stem eco1_hold[incr hold_cells]
     insert_buffer -load_pins [get_pins $endpoint] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $stem -net_name ${stem}_net
   }

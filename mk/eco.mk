@@ -32,8 +32,6 @@ $(ECO_RTL_SUMS): $(ECO_SRC)/.patched
 	cd $(ECO_SRC) && sha256sum rtl/*.sv > $(abspath $@).new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(CORE_FILES))
-
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -64,7 +62,8 @@ $(ECO_PNR_DIR)/eco_patch.tcl: scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(SYNTH_
 	  $(foreach register,$(ECO_CHANGED),--changed '$(register)') --tcl $@ --report $(ECO_PNR_DIR)/eco_cones.txt
 
 # THE ECO ON RELEASE 1.0'S ROUTED CORE
-# make rebuilds the release's database from committed files first; the ECO's stages then run on a copy of it.
+# make rebuilds the release's database from committed files first; the ECO's stages read it and write their own
+# database in build/eco.
 ECO_PNR_ENV = ECO_RELEASE=$(PNR_DIR) ECO_PATCH=$(ECO_PNR_DIR)/eco_patch.tcl CORE_SDC=$(CORE_SDC) \
               PNR_RESULTS=$(ECO_PNR_DIR) TIMING_MODE=flow PNR_HOOKS=$(PNR_HOOKS)
 ECO_STEP    = @mkdir -p $(ECO_PNR_DIR)/logs; set -o pipefail; \
