@@ -181,8 +181,9 @@ here are those of release 1.1 (``runs/eco-1.rst``, ``runs/release-1.1.rst``).
        nearest leaf in the centre band may belong to the ``spi_sclk`` tree.
      - Each new flop goes on the nearest ``clk`` leaf that has fewer than 8 loads and reaches the ``clk`` port
        through buffers alone, so no leaf behind a test clock mux or of another clock is taken.
-     - The ECO sign-off's ``electrical`` and ``clocks`` checks; the ECO record's clock table (leaf and loads of each
-       flop); the clock figures of the ECO layout (each new flop's insertion against its leaf's other sinks).
+     - The ECO sign-off's ``electrical`` and ``clocks`` checks (pass); the ECO record's clock table (eleven leaves at
+       8 loads, one at 7, all on ``clk``); the clock figures of the ECO layout, each new flop within 2 ps of its
+       leaf's other sinks.
    * - ER-5
      - low
      - The record check has no row for the new configuration names, so a clean ``make signoff`` fails.
