@@ -193,5 +193,6 @@ Later commits
 Commit f0c0ab8, after this run, strengthens the ECO's bench for survivors of the register-file draws; it changes no
 layout. On it, in the working checkout, ``signoff run signoff/munia_core_eco.toml --only lock,design,bench,coverage,mutants``
 gave five passes (bench 18 of 18, mutants 29 of 30 and 18 of 20 in the whole-design draw), and ``make eco-mutants``
-passed with the three register-file draws at 30, 29 and 30 of 30 (README, "Closed and open"). The ECO chip's bench
-was not run again on it.
+passed with the three register-file draws at 30, 29 and 30 of 30 (README, "Closed and open"). The ECO chip's function
+checks (``signoff run signoff/munia_chip_eco.toml --only lock,design,bench,coverage,mutants``, 11 minutes) gave
+five passes on it too.
