@@ -165,6 +165,8 @@ eco-chip-unchanged-bad: $(ECO_CHIP_DIR)/final.def
 	  > $(ECO_DIR)/chip_bad/final.def
 	@($(call ECO_CHIP_COMPARE,$(ECO_DIR)/chip_bad)) > $(ECO_DIR)/chip_bad/compare.log 2>&1 \
 	  && { echo "eco-chip-unchanged-bad: the moved pad passed"; exit 1; } || tail -n 1 $(ECO_DIR)/chip_bad/compare.log
+	@grep -q '^FAIL eco chip database: $(ECO_DIR)/chip_bad/final.def differs' $(ECO_DIR)/chip_bad/compare.log \
+	  || { echo "eco-chip-unchanged-bad: the check did not fail on the moved pad"; exit 1; }
 
 # SIGN-OFF OF THE ECO
 # The ECO core's run comes before the chip's, which reads its report. The own checks need both runs' parasitics and
@@ -206,6 +208,8 @@ eco-mutants:
 eco-mutants-bad:
 	@python3 scripts/eco_mutants.py eco/rtl.patch tests/cases/eco_mutants/mutants.csv > $(ECO_DIR)/eco_mutants_bad.log 2>&1 \
 	  && { echo "eco-mutants-bad: the survivor in the ECO's logic passed"; exit 1; } || tail -n 1 $(ECO_DIR)/eco_mutants_bad.log
+	@grep -q "^FAIL eco mutants: 1 of 1 mutants in the ECO's logic survived" $(ECO_DIR)/eco_mutants_bad.log \
+	  || { echo "eco-mutants-bad: the check did not fail on the survivor"; exit 1; }
 
 # Picture of the changed area for the record.
 .PHONY: eco-image
