@@ -87,13 +87,13 @@ case "$$last" in \
 esac
 endef
 
-.PHONY: own-checks own-checks-bad own-scan own-scan-chip own-scan-bad own-capture own-capture-chip own-capture-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad own-io-drop own-io-drop-bad own-flat-timing-bad \
+.PHONY: own-checks own-checks-bad own-scan own-scan-chip own-scan-bad own-capture own-capture-chip own-capture-bad own-capture-decided-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad own-io-drop own-io-drop-bad own-flat-timing-bad \
         own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
         own-grid-current-chip own-grid-current-bad own-antenna own-antenna-core own-antenna-chip own-antenna-bad
 
 own-checks: own-scan own-scan-chip own-capture own-capture-chip own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current own-io-drop own-antenna
 
-own-checks-bad: own-scan-bad own-capture-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad own-io-drop-bad own-flat-timing-bad own-antenna-bad clock-figures-bad timing-reports-bad
+own-checks-bad: own-scan-bad own-capture-bad own-capture-decided-bad own-reset-x-bad own-bist-bad own-clock-slew-bad own-grid-current-bad own-utilization-bad own-io-drop-bad own-flat-timing-bad own-antenna-bad clock-figures-bad timing-reports-bad
 
 # SCAN SHIFT
 # Each chain's length comes from the layout's DEF; the netlist must shift a pattern through it in exactly as many
@@ -132,25 +132,30 @@ own-scan-bad: own-scan
 # Random states go into the chains, one clock pulse runs with scan_en low, and every unloaded bit is compared with
 # the next state of the netlist before scan (CAPTURE_REFERENCE), whose registers have the same names and are forced
 # to the same state.
-# A bit that the reference leaves unknown, because it depends on an SRAM capture register (on no chain), is counted
+# A bit that the reference leaves unknown because it depends on an SRAM capture register (on no chain) is counted
 # and not compared. CAPTURE_NAME names the folder and the pending key.
 CAPTURE_NAME     ?= capture
 CAPTURE_PATTERNS ?= 32
 CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
 CAPTURE_REFERENCE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+$(GATE_BENCH_DIR) $(GATE_MODELS)
+CAPTURE_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-# $(call capture_run,FOLDER,MAP_OPTIONS): the chain map from the DEF, the reference run, then the run on the
-# stitched netlist, all into FOLDER/capture.log.
+# $(call capture_run,FOLDER,MAP_OPTIONS): the chain map from the DEF, the reference run, the decision of its unknown
+# bits from the cell functions, then the run on the stitched netlist, all into FOLDER/capture.log.
+# A bit that the reference leaves unknown but that is the same for every state of the registers off the chains is
+# decided and compared in a second pass, in which the bench sets those registers to random states.
 define capture_run
 @mkdir -p $(1)
 python3 scripts/scan_chains.py $(OWN_DEF) --order $(1)/chains.txt > $(1)/capture.log 2>&1 \
-  && python3 scripts/capture_map.py $(1)/chains.txt $(lastword $(OWN_NETLIST)) $(1)/capture_map.svh $(2) >> $(1)/capture.log 2>&1 \
+  && python3 scripts/capture_map.py map $(1)/chains.txt $(lastword $(OWN_NETLIST)) $(1)/capture_map.svh $(2) >> $(1)/capture.log 2>&1 \
   && $(CAPTURE_REFERENCE_SIM) +incdir+$(1) +define+CAPTURE_REFERENCE $(CAPTURE_REFERENCE) $(GATE_BENCH_DIR)/scan_capture_tb.sv \
      $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt \
      >> $(1)/capture.log 2>&1 \
+  && python3 scripts/capture_map.py decide $(1)/chains.txt $(CAPTURE_REFERENCE) $(CAPTURE_LIBERTY) $(1)/expected.txt \
+     $(1)/decided.txt $(2) >> $(1)/capture.log 2>&1 \
   && $(GATE_SIM) +incdir+$(1) $(OWN_NETLIST) $(GATE_BENCH_DIR)/scan_capture_tb.sv $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 \
-     +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt >> $(1)/capture.log 2>&1 || true
-@grep '^scan capture\|^capture map\|^FAIL' $(1)/capture.log | head -n 24 || true
+     +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt +decided=$(1)/decided.txt >> $(1)/capture.log 2>&1 || true
+@grep '^scan capture\|^capture map\|^capture decide\|^FAIL' $(1)/capture.log | head -n 24 || true
 endef
 
 own-capture:
@@ -167,6 +172,20 @@ own-capture-bad:
 	  && grep -q '^scan capture: pattern [0-9]* chain 1 position [0-9]* u_' $(OWN_DIR)/capture_bad/capture.log \
 	  || { echo "own-capture-bad: the reversed chain passed"; exit 1; }
 	@echo "own-capture-bad: the reversed chain fails on named registers as it must"
+
+# One decided bit's value flipped must fail the second pass, on the register it names.
+own-capture-decided-bad:
+	@mkdir -p $(OWN_DIR)/capture_decided_bad
+	cp $(OWN_DIR)/$(CAPTURE_NAME)/capture_map.svh $(OWN_DIR)/$(CAPTURE_NAME)/expected.txt $(OWN_DIR)/capture_decided_bad/
+	awk 'NR == 1 { $$4 = 1 - $$4 } { print }' $(OWN_DIR)/$(CAPTURE_NAME)/decided.txt > $(OWN_DIR)/capture_decided_bad/decided.txt
+	$(GATE_SIM) +incdir+$(OWN_DIR)/capture_decided_bad $(OWN_NETLIST) $(GATE_BENCH_DIR)/scan_capture_tb.sv $(SIM_TOP_FLAG) \
+	  scan_capture_tb $(SIM_SEED_FLAG) 1 +patterns=$(CAPTURE_PATTERNS) +expected=$(OWN_DIR)/capture_decided_bad/expected.txt \
+	  +decided=$(OWN_DIR)/capture_decided_bad/decided.txt > $(OWN_DIR)/capture_decided_bad/capture.log 2>&1 || true
+	@test "$$(grep -E '^(BENCH PASS|BENCH FAIL)' $(OWN_DIR)/capture_decided_bad/capture.log | tail -n 1)" = "BENCH FAIL" \
+	  && grep -F " $$(awk 'NR == 1 { print $$5 }' $(OWN_DIR)/capture_decided_bad/decided.txt): expected " \
+	     $(OWN_DIR)/capture_decided_bad/capture.log | grep -q '^scan capture: pattern .* (decided), unloaded' \
+	  || { echo "own-capture-decided-bad: the flipped decided bit passed"; exit 1; }
+	@echo "own-capture-decided-bad: the flipped decided bit fails on its register as it must"
 
 # UNKNOWN OUTPUTS AFTER RESET
 own-reset-x:

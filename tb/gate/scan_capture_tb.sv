@@ -115,6 +115,8 @@ module scan_capture_tb;
     logic [14:0] pattern_inputs [MAX_PATTERNS];
     logic        loaded [MAX_PATTERNS][CHAINS][1:LONGEST];
     logic        expected [MAX_PATTERNS][CHAINS][1:LONGEST];
+    logic        decided [MAX_PATTERNS][CHAINS][1:LONGEST];
+    int          decided_bits = 0;
 
     function automatic bit read_expected();
         int   index;
@@ -150,40 +152,82 @@ module scan_capture_tb;
         return 1;
     endfunction
 
+    // The bits that the reference leaves unknown but that are the same for every state of the registers off the
+    // chains, as scripts/capture_map.py decides them from the cell functions.
+    function automatic bit read_decided();
+        string decided_file;
+        string name;
+        int    pattern;
+        int    chain;
+        int    position;
+        logic  value;
+        int    fields;
+
+        if (!$value$plusargs("decided=%s", decided_file)) begin
+            return 1;
+        end
+        file = $fopen(decided_file, "r");
+        if (file == 0) begin
+            $display("scan capture: cannot read %s", decided_file);
+            return 0;
+        end
+        while (!$feof(file)) begin
+            fields = $fscanf(file, "%d %d %d %b %s\n", pattern, chain, position, value, name);
+            if (fields <= 0) begin
+                break;
+            end
+            if (fields != 5 || pattern >= patterns || chain >= CHAINS || position < 1 || position > CHAIN_LENGTH[chain]
+                || name != register_name[chain][position] || !$isunknown(expected[pattern][chain][position])) begin
+                $display("scan capture: %s: line %0d does not name a bit that the reference leaves unknown",
+                         decided_file, decided_bits + 1);
+                return 0;
+            end
+            decided[pattern][chain][position] = value;
+            decided_bits++;
+        end
+        $fclose(file);
+        return 1;
+    endfunction
+
     // UNLOAD CHECK
     int compared = 0;
     int unknown  = 0;
     int wrong    = 0;
 
-    task automatic check_bit(int pattern, int chain, int position, logic unloaded);
+    int decided_compared = 0;
+
+    // The first pass compares the bits that the reference knows. The second, with the registers off the chains
+    // set to random states, compares only the decided bits, which the netlist's own unknowns would hide.
+    task automatic check_bit(int pattern, int chain, int position, logic unloaded, bit decided_pass);
         logic value;
-        value = unloaded ^ inverted_out[chain][position];
-        if ($isunknown(expected[pattern][chain][position])) begin
-            unknown++;
+        logic wanted;
+        value  = unloaded ^ inverted_out[chain][position];
+        wanted = decided_pass ? decided[pattern][chain][position] : expected[pattern][chain][position];
+        if ($isunknown(wanted)) begin
+            if (!decided_pass) begin
+                unknown++;
+            end
             return;
         end
         compared++;
-        if (value !== expected[pattern][chain][position]) begin
+        if (decided_pass) begin
+            decided_compared++;
+            unknown--;
+        end
+        if (value !== wanted) begin
             wrong++;
             if (wrong <= SHOWN_WRONG) begin
-                $display("scan capture: pattern %0d chain %0d position %0d %s: expected %b, unloaded %b",
-                         pattern, chain, position, register_name[chain][position],
-                         expected[pattern][chain][position], value);
+                $display("scan capture: pattern %0d chain %0d position %0d %s: expected %b%s, unloaded %b",
+                         pattern, chain, position, register_name[chain][position], wanted,
+                         decided_pass ? " (decided)" : "", value);
             end
         end
     endtask
 
     // LOAD, CAPTURE, UNLOAD
     // Each pattern's unload shifts in the next one. A chain shorter than the longest takes its bits last.
-    initial begin
+    task automatic run_patterns(bit decided_pass);
         int position;
-
-        #0;
-        if (!read_expected()) begin
-            $display("BENCH FAIL");
-            $finish;
-        end
-        scan_en = 1'b1;
 
         for (int pattern = 0; pattern <= patterns; pattern++) begin
             for (int cycle = 0; cycle < LONGEST; cycle++) begin
@@ -195,7 +239,7 @@ module scan_capture_tb;
                 end
                 for (int chain = 0; chain < CHAINS; chain++) begin
                     if (pattern > 0 && cycle < CHAIN_LENGTH[chain]) begin
-                        check_bit(pattern - 1, chain, CHAIN_LENGTH[chain] - cycle, scan_out[chain]);
+                        check_bit(pattern - 1, chain, CHAIN_LENGTH[chain] - cycle, scan_out[chain], decided_pass);
                     end
                     position = LONGEST - cycle;
                     if (pattern < patterns && position <= CHAIN_LENGTH[chain]) begin
@@ -208,20 +252,43 @@ module scan_capture_tb;
             if (pattern < patterns) begin
                 wait_strobe();
                 scan_en = 1'b0;
+                if (decided_pass) begin
+                    for (int index = 0; index < UNCHAINED; index++) begin
+                        unchained_state[index] = 1'($urandom);
+                    end
+                    force_unchained();
+                    @(posedge clk);
+                    #(PERIOD_NS / 4.0);
+                    release_unchained();
+                end
             end
+        end
+    endtask
+
+    initial begin
+        #0;
+        if (!read_expected() || !read_decided()) begin
+            $display("BENCH FAIL");
+            $finish;
+        end
+        scan_en = 1'b1;
+        run_patterns(1'b0);
+        if (decided_bits > 0) begin
+            run_patterns(1'b1);
         end
 
         // RESULT
         $display("scan capture: %0d patterns, %0d bits compared, %0d wrong, %0d unknown in the reference and not compared",
                  patterns, compared, wrong, unknown);
+        $display("scan capture: decided bits %0d compared of %0d listed", decided_compared, decided_bits);
         $display("FIGURE capture_bits_compared %0d", compared);
         $display("FIGURE capture_bits_unknown %0d", unknown);
-        bench_end(wrong == 0 && compared > 0);
+        bench_end(wrong == 0 && compared > 0 && decided_compared == decided_bits);
     end
 
 `endif
 
     // WATCHDOG
-    initial bench_watchdog("scan capture", (MAX_PATTERNS + 2) * (LONGEST + 2) * PERIOD_NS);
+    initial bench_watchdog("scan capture", 2 * (MAX_PATTERNS + 2) * (LONGEST + 2) * PERIOD_NS);
 
 endmodule
