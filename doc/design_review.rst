@@ -140,8 +140,9 @@ ECO 1: erasure onset interrupt
 
 The ECO that adds the erasure onset bits to release 1.0 (release 1.1) was read by one reviewer with the requirements,
 the ECO's plan and the released project, looking for faults between the function, the test logic, the layout
-change and sign-off's comparison with the frozen database. The rows keep the reviewer's identifiers. The runs named
-here are those of release 1.1 (``runs/eco-1.rst``, ``runs/release-1.1.rst``).
+change and sign-off's comparison with the frozen database. The rows keep the reviewer's identifiers. ER-1 to ER-5
+name the runs of release 1.1 (``runs/eco-1.rst``, ``runs/release-1.1.rst``). ER-6 was found afterwards, in release
+1.1's records, and its fix is release 1.2's (``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +190,16 @@ here are those of release 1.1 (``runs/eco-1.rst``, ``runs/release-1.1.rst``).
      - The record check has no row for the new configuration names, so a clean ``make signoff`` fails.
      - Both ECO configurations ran once with ``--record`` and their rows are in ``runs/signoff.csv``.
      - The release 1.1 run from a clean checkout.
+   * - ER-6
+     - high
+     - Found after release 1.1, in its records. The chip's ECO configuration froze the whole chip database against
+       release 1.0's, which the ECO leaves exactly as it was, so the comparison had nothing to judge. Sign-off stops a
+       comparison whose start equals the final layout ("frozen.start is the final layout itself"), the chip's ECO
+       run failed with the release bars, and the stop was listed as a fault of the command.
+     - The frozen comparison and the ECO's goals stand at the level that the ECO edits, the core
+       (``signoff/munia_core_eco.toml``, unchanged). ``signoff/munia_chip_eco.toml`` is the chip's sign-off with the
+       ECO core's views and GDS, with no ``[frozen]`` table and no goal on cell changes. ``make eco-chip-unchanged``
+       stays and shows the chip's DEF and netlist equal to release 1.0's byte for byte; its failing case
+       (``make eco-chip-unchanged-bad``, one pad moved in a copy of the DEF) must fail.
+     - The chip's ECO sign-off with the release bars in the release 1.2 run from a clean checkout
+       (``runs/release-1.2.rst``); ``make eco-chip-unchanged`` and its failing case in the same run.

@@ -144,8 +144,9 @@ eco-swept-bad: $(ECO_PNR_DIR)/12_eco.odb
 	  && { echo "eco-swept-bad: the short list passed"; exit 1; } || echo "eco-swept-bad: the short list fails as it must"
 
 # UNCHANGED CHIP DATABASE
-# Sign-off's frozen check does not compare a layout with an identical start, so this check shows that the ECO chip's
-# DEF and netlist are release 1.0's byte for byte. A DEF with one component moved must fail.
+# The ECO edits only the core, so the chip's ECO sign-off has no frozen comparison (its start would be the final
+# layout itself). This check shows that the ECO chip's DEF and netlist are release 1.0's byte for byte. A DEF with one
+# component moved must fail.
 .PHONY: eco-chip-unchanged eco-chip-unchanged-bad
 ECO_CHIP_COMPARE = for file in final.def final.v; do \
                      if cmp -s $(CHIP_PNR_DIR)/$$file $(1)/$$file; then echo "same $$file $$(sha256sum < $(1)/$$file | cut -c1-16)"; \

@@ -125,9 +125,15 @@ Chip
 ----
 
 The chip keeps release 1.0's database; ``build/eco/chip/pnr/final.def`` is a copy of it, and the chip's GDS is
-merged again with the ECO core's GDS. Sign-off 1.6d refuses a frozen start whose content equals the final layout
-("frozen.start is the final layout itself"), so the chip's frozen check and its goals stand pending as a tool row;
-``make eco-chip-unchanged`` shows the DEF and netlist equal to release 1.0's byte for byte.
+merged again with the ECO core's GDS. The ECO's frozen comparison and its goals stand at the core, which the ECO
+edits. The chip's ECO configuration (``signoff/munia_chip_eco.toml``) is the chip's sign-off with the ECO core's
+views and GDS, with no ``[frozen]`` table: its start would be the final layout itself, a comparison that sign-off
+refuses ("frozen.start is the final layout itself"). ``make eco-chip-unchanged`` shows the DEF and netlist equal to
+release 1.0's byte for byte.
+
+Until release 1.2 the chip's configuration froze the whole chip database against release 1.0's and listed the stop
+as a fault of sign-off in two ``tool:`` rows of ``signoff/pending``; that was the configuration's fault (design
+review, ER-6), and release 1.2 removes the table and both rows.
 
 Not checked or left open
 ------------------------

@@ -196,3 +196,13 @@ gave five passes (bench 18 of 18, mutants 29 of 30 and 18 of 20 in the whole-des
 passed with the three register-file draws at 30, 29 and 30 of 30 (README, "Closed and open"). The ECO chip's function
 checks (``signoff run signoff/munia_chip_eco.toml --only lock,design,bench,coverage,mutants``, 11 minutes) gave
 five passes on it too.
+
+Correction after the release
+----------------------------
+
+The verdicts above stand as the run gave them. The reason given for the ECO chip's failure does not: the ECO chip's
+configuration compared the chip's database with release 1.0's, which the ECO leaves exactly as it was, so sign-off
+stopped a comparison whose start was the final layout itself. That was a fault of the configuration, not of
+sign-off, and the two ``tool:`` rows in ``signoff/pending`` were not true as written (design review, ER-6). Release
+1.2 gives the chip's ECO configuration no ``[frozen]`` table and no goal on cell changes, keeps the frozen check at
+the core that the ECO edits, and removes both rows (``runs/release-1.2.rst``).

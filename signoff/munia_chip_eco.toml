@@ -3,7 +3,12 @@ design = "designs/munia_chip_eco.json"
 patience = 3
 cells = 43                         # the signal pads; the core partition counts its own cells
 
-# ECO 1: release 1.0's chip database unchanged, with the ECO core's GDS merged in and its views used for timing.
+# ECO 1: the chip's sign-off with the ECO core. The ECO edits only the core, so the chip keeps release 1.0's
+# database (the same pad ring, placement and routing), with the ECO core's GDS merged in and its views used for timing.
+# There is no [frozen] table and no goal on cell changes here: the chip's database is release 1.0's by design, so a
+# comparison against it would compare a layout with itself, which sign-off refuses. The ECO's frozen comparison and
+# its own targets stand at the level the ECO edits, in signoff/munia_core_eco.toml. make eco-chip-unchanged shows
+# that the chip's DEF and netlist equal release 1.0's byte for byte.
 [vars]
 core_views = "build/eco/core/views"
 core_layout = "build/eco/core/pnr"
@@ -13,26 +18,6 @@ core_report = "build/signoff/munia_core_eco/report.json"   # the ECO core's whol
 synth = "build/chip/synth/munia_chip.v"
 def = "build/eco/chip/pnr/final.def"          # a copy of release 1.0's chip database
 gds = "build/eco/chip/pnr/final.gds"
-
-# FROZEN AGAINST RELEASE 1.0
-# Everything of the chip's own database; the core partition is a macro whose pins and outline did not change.
-[frozen]
-start = "build/chip/pnr/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-          "TopVia2", "TopMetal2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 # PAD LIBRARIES
 # The kit's pads and our bond pad, beside the cells at each corner.
