@@ -111,8 +111,56 @@ Timing before and after
 Adding a flop to a leaf slows that leaf. Leaves 516 and 518 came 21 and 25 ps later at the slow corner, which moved
 the skew of the status outputs (``u_bist.done_q`` and ``fail_q`` sit on them) from 0.024 to 0.048 ns and took 14 ps
 of flat setup slack; the clk tree's latest arrival is unchanged. The ``spi_sclk`` registers read 12 ps later at the
-slow corner, although no sink was added to that tree and only one of its leaves was redrawn by the router; the new
-wires beside its trunk are the likely cause, which was not traced further. The SPI clock has 100 ns.
+slow corner, although no sink was added to that tree; the next section traces it.
+
+The spi_sclk tree's later arrival
+---------------------------------
+
+The tree runs from ``spi_sclk`` through ``clkbuf_0_spi_sclk`` and the test clock mux to ``_00543_``, then
+``clkbuf_0__00543_`` (``sg13g2_buf_8``) drives the trunk ``clknet_0__00543_`` to ``clkbuf_2_0__f__00543_``
+(``sg13g2_buf_16``), and seven leaf buffers clock the 49 ``u_spi`` registers. Its cells, loads, input slew and every
+sink's leaf are the same in both layouts, and the trunk's own wire is not redrawn (7 segments, 432.2 um, 206 ohm in
+both DEFs and SPEFs).
+
+The ECO rerouted ``u_erasure.erased[0]``, which gained the new flop ``u_regs.erased_q[0]`` and two gates of the new
+cones and lost a swept one. Its new route puts 139 um of Metal4 on the track next to the trunk (x = 1417.92 um
+against 1418.40 um, the 0.48 um pitch), a track that was empty in release 1.0. The trunk carries no non-default rule
+(the tree's rule covers only the nets ahead of the clock mux), so the track was legal. Timed at the slow corner in a
+session with that corner alone, on sign-off's extraction (release 1.0, then ECO; ps and fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Net load
+     - Cell delay
+     - Arrival at the output
+   * - ``clkbuf_0__00543_`` driving the trunk
+     - 75.4, 84.7
+     - 147.9, 151.4
+     - 533.2, 536.8
+   * - ``clkbuf_2_0__f__00543_`` (input slew 84.0, 92.8)
+     - 68.3, 69.3
+     - 139.4, 144.7
+     - 689.0, 700.6
+   * - the 49 register clock pins
+     -
+     -
+     - 811.4 to 854.2, 823.6 to 866.2
+
+The trunk's wire delay to the next buffer goes from 16.5 to 19.1 ps. In the flow's slow SPEF the trunk's coupling to
+``u_erasure.erased[0]`` goes from 0 to 15.0 fF, while ``net310``, now behind the new wire, couples 6.9 fF less: the
+trunk goes from 75.0 to 82.8 fF. With the trunk's parasitics replaced by release 1.0's in a copy of the ECO's SPEF,
+the registers' shift falls from 9.4 to 1.0 ps on average; the rest comes from new neighbours of the next net and of
+leaves 2 to 5 (``eco1_03069``, ``eco1_05657``, ``eco1_05678``, ``eco1_05683``), up to 1.5 ps each, and the one
+redrawn leaf, ``clknet_leaf_5__00543_``, under 1 ps. The shift is +12.0 to +13.2 ps at slow, +7.0 to +7.9 at typical
+and +4.4 to +5.0 at fast on sign-off's extraction (the figures of the clock figures script), and +9.1 to +10.4,
++5.1 to +5.9 and +2.7 to +3.2 ps on the flow's SPEF. The SPI clock's period is 100 ns.
+
+Not analysed: crosstalk. These sessions take coupling as a load to ground.
+``u_erasure.erased[0]`` switches on ``clk``, asynchronous to ``spi_sclk``, so a transition beside the trunk can move a
+``spi_sclk`` edge further than these figures; no run here measures by how much.
 
 Picture
 -------
@@ -134,6 +182,41 @@ release 1.0's byte for byte.
 Until release 1.2 the chip's configuration froze the whole chip database against release 1.0's and listed the stop
 as a fault of sign-off in two ``tool:`` rows of ``signoff/pending``; that was the configuration's fault (design
 review, ER-6), and release 1.2 removes the table and both rows.
+
+Spare cells
+-----------
+
+The core has no spare cells, and none can go into this die. The die was sized at RTL freeze for the specification's
+53% utilization (run pnr-09), with no spare budget, and every cell of the frozen design serves its function. A
+spare set added now would itself be a change of every mask, and a fix after tape-out that uses it needs the set in
+the base layers from the start. It therefore belongs to the next revision, whose die is sized with it.
+
+A set for metal-only changes, 24 groups spread over the core, each of the cells below with one ``sg13g2_tielo`` for
+their inputs, would take 312 cells and 5,269 um2 (areas from the kit's cell LEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Cell
+     - In a group
+     - um2 each
+   * - ``sg13g2_sdfrbpq_1`` (scan flop)
+     - 2
+     - 63.50
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - 7.26, 7.26, 5.44
+   * - ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_1``
+     - 1 each
+     - 10.89, 9.07, 18.14, 7.26
+   * - ``sg13g2_tielo``
+     - 1
+     - 7.26
+
+That is 1.1% of the ECO core's 490,842 um2 of standard cells. Counted as ``scripts/core_utilization.py`` counts run
+eco-1's DEF (cells and macros over the core's 2,407,876 um2, fill and decap left out), it takes the core from 53.3%
+(490,842 + 792,088 um2) to 53.5%.
 
 Not checked or left open
 ------------------------
