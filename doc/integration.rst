@@ -4,8 +4,8 @@ Munia-RX integration notes
 ``munia_core`` is the hardened partition of Munia-RX. It holds all clocks, resets and logic cells and the nine SRAMs,
 and it is signed off by itself (run pnr-11). ``munia_chip`` places it once, as ``u_core`` with no parameter override
 (so ``LANES`` is 4), inside the 72-site pad ring with seal ring and fill (run chip-05). The chip adds no logic beyond
-the pads and 43 antenna diodes. Both levels gave SIGNOFF PASS with the release bars on commit f2bbd0d, and again in
-the run of release 1.0 (commit 4dbbbe1, a clean checkout that rebuilt both layouts exactly).
+the pads and 43 antenna diodes. Both levels gave SIGNOFF PASS with the release bars in the run of release 1.0
+(commit 4dbbbe1, a clean checkout that rebuilt both layouts exactly), and with ECO 1 in the run of release 1.2.
 
 Release 1.1 is release 1.0 with ECO 1, which adds the erasure onset bits (``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 9:6)
 and the ID 0x4D520002 (see *Interface specification*, section "Registers"). It changes the inside of the core
@@ -31,6 +31,33 @@ partition only. An integrator of release 1.0 updates:
      - unchanged; the chip's GDS changes only inside the core
    * - scan chains
      - 947, 948, 947 and 947 flops (were 944, 945, 944, 944)
+
+Release 1.2 hands over release 1.1's design again. An integrator of release 1.1 changes nothing: every view is
+release 1.1's, and only the chip's ECO sign-off configuration changed (design review, ER-6). The views built from
+this commit have release 1.1's SHA-256 sums (manifest ``runs/handoff_manifest_1.1.txt``); the release 1.2 run
+(``runs/release-1.2.rst``) compares every hand-off file with that manifest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - ``core/munia_core.v``
+     - SHA-256 ``b72feeaad45a65700f5b1a1996600a418029422a2908e58ecd79469daf8942af``, as in release 1.1
+   * - ``core/munia_core.lef``
+     - SHA-256 ``b8def4e20fe9dab8310495ed85558f5ed637c08ef76529e309e4355a153a6165``, as in releases 1.0 and 1.1
+   * - ``core/munia_core_{slow,typ,fast}.lib``
+     - SHA-256 ``3c82b37c...``, ``e9131a5c...``, ``d21e3045...``, as in release 1.1
+   * - ``core/munia_core_{slow,typ,fast}.spef``
+     - SHA-256 ``52cb5e08...``, ``6be3a4fd...``, ``307ec088...``, as in release 1.1
+   * - ``chip/munia_chip.v``
+     - SHA-256 ``42a88fce72e254beb463db1b24330619f986519f36c285a7e3b993d27f4f2b88``, as in release 1.1
+   * - ``core/munia_core.gds``, ``chip/munia_chip.gds``
+     - equal to release 1.1's under KLayout's ``strmcmp``; the SHA-256 differs by the dates in the records
+   * - ``signoff/munia_chip_eco.toml``
+     - the chip's sign-off with the ECO core's views and GDS, without the comparison of the chip database with
+       itself
 
 We hand over the views of both levels, the pad-order table and the reports below. Figures in these notes come from
 runs pnr-11 and chip-05 unless a row names another run.
@@ -587,14 +614,16 @@ between a macro's ``DOUT`` and its capture register. A shift through all four ch
 (``make own-scan``) gave the first bit out after exactly each chain's length and no wrong bit, and so did the same
 shift at the chip's pads (``make own-scan-chip``). The capture test (``make own-capture``, ``own-capture-chip``)
 loads a random state through the four chains, gives one capture clock with ``scan_en`` low and unloads: 32 patterns,
-114,895 bits compared with the next state of the synthesized netlist before scan, none wrong, and 5,969 bits that
-depend on the unchained SRAM capture registers left uncompared (``runs/bist_scan_results.txt``). We deliver no test
-patterns.
+114,908 bits compared with the next state of the synthesized netlist before scan, none wrong. The 5,956 bits left
+uncompared each depend on the unchained SRAM capture registers, shown by two of their states that give different
+values; 13 bits that the simulator left unknown but that are the same for every such state are compared too
+(``runs/bist_scan_results.txt``). We deliver no test patterns.
 
 In release 1.1 the ECO put three new flops into each chain, which then hold 947, 948, 947 and 947 flops; a full load
-takes 948 shift cycles. The same shift and capture tests passed on the ECO's netlists (``make eco-own-checks``,
-``runs/release-1.1.rst``): 113,790 bits compared, none wrong, 7,458 left uncompared, more than before because the
-random states fall on other registers once the chains are longer.
+takes 948 shift cycles. The same shift and capture tests pass on the ECO's netlists (``make eco-own-checks``,
+``runs/release-1.2.rst``): 113,814 bits compared, none wrong, 7,434 left uncompared. More are left than on release
+1.0 because the random states are drawn in chain order, so the longer chains give each register another state,
+and the register that loads the lanes from the SRAMs was drawn active in more patterns.
 
 Open items
 ----------
@@ -603,6 +632,13 @@ These are the open items of the README, "Closed and open":
 
 - Mutants survive in both draws of sign-off: 3 in the core's (29 of 30 caught, 18 of 20 in control logic, pnr-11)
   and 4 in the chip's (27 of 30, 19 of 20, chip-05). None changes an output from a chip reset on.
+- Sign-off's draw puts no mutant in ECO 1's lines. Three draws inside the register file (``make eco-mutants``) catch
+  all four there, and leave ``coef_we_q`` and ``bist_done_q`` without their reset, argued unobservable.
+- The bench cannot place an erasure onset in the exact cycle in which the engine reset begins.
+- The capture test's patterns are random, not graded against a fault list, and the BIST runs force one stuck read
+  bit a macro.
+- The core has no spare cells. A set of 312 cells (5,269 um2) would take the core from 53.3% to 53.5% utilization;
+  it belongs to the next revision, whose die is sized with it (``runs/eco-1.rst``, "Spare cells").
 - The I/O supply drop (0.0039% of 3.3 V, chip-05) is our estimate. It counts the output pads charging 10 pF and
   leaves out the pads' pre-driver current, which the kit does not give.
 - ``LANES`` of 5 and 6 do not fit the 32-bit history memory. Their cell counts (25,700 and 27,800) are estimates,

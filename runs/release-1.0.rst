@@ -270,3 +270,41 @@ From a later commit, on the release's sign-off layout of the core:
      - func and bist give the same worst setup and hold slack at every functional and BIST input of the nine SRAMs;
        worst setup +0.837 ns at ``u_engine.g_coef3.u_coef3.u_mem`` (the core's sign-off figure), worst hold
        +0.186 ns at the fast corner
+
+What the release closed
+-----------------------
+
+These notes stood in the README until release 1.2.
+
+- The RTL at full size (four lanes, nine SRAMs), its reference model and the self-checking bench: eleven runs at the
+  pins pass in Verilator and in the simulator, with 99.9% of lines and 99.8% of branches covered, and 29 of 30
+  mutants caught (18 of 20 in control logic) in the core's draw, 27 of 30 (19 of 20) in the chip's. The engine's
+  unit bench compares every coefficient with the model.
+- The core's sign-off covers timing in the four modes at three corners, clocks, electrical rules, routing, antennas,
+  grid, drop, DRC, LVS, equivalence with the synthesized netlist and the RTL, crossings, bench, coverage, mutants,
+  gate-level simulation from random starts, power, and the throughput and die-area goals.
+- Utilization meets 53% (53.2%): the floorplan counts the cells at their routed size and gives up whole rows where
+  the macro rows set the width (``runs/pnr-09.rst``). The die outline is fixed from run pnr-09, whose floorplan runs
+  pnr-10 and pnr-11 keep; the specification's limits carry it as a die-area goal at both levels.
+- Decap fills every gap of four sites or more under the core's grid: 73,768 ``sg13g2_decap_8`` and 4,452
+  ``sg13g2_decap_4``, 969,223 um2, 2.70 nF at typical (``runs/pnr-11.rst``). The kit's deck finds no marker beside
+  them.
+- Every layout stage after the clock tree, and each of the core's timing views, counts the clocks through the tree
+  (``runs/pnr-10.rst``); the chip's run and flat timing agree at the interface within 0.03 ns.
+- The chip: the pad ring in the inherited order, 5 um fillers between the east and west pads, the core of run
+  pnr-11, seal ring and fill, setup +1.666 ns, hold +0.464 ns, 67.2 mW. Its budgets at the pads count from the clock
+  at its pad, as the core's count from its pins.
+- The own checks: a scan shift through all four chains at the core and at the chip's pads, the capture test, no
+  unknown control output after reset in four-state simulation, memory BIST with each of eighteen stuck read bits
+  found at the core and at the chip's pads, flat timing across both levels in every mode at the slow and fast
+  corners (setup +0.837 ns, hold +0.142 ns), utilization, grid current density at both levels (core 10.1%, chip
+  8.5% of the DC limits), the drop of the I/O supply rails (0.0039%), and antennas under the stricter copy of the
+  kit's deck on both levels' final GDS. ``make signoff`` also writes the clocks' arrival and skew at the port
+  registers and the SRAMs' clock lead (``runs/clock_figures.txt``); the specification bounds none of these.
+- Func and bist time alike: the kit's SRAM views give the BIST enable pins no timing check and put no condition on
+  the other pins' checks, so both modes time the functional and the BIST inputs of every macro, with the same slack
+  at each (``make macro-pin-slack``). The enable's own change is timed in neither mode; the RTL asserts each macro
+  idle in the cycle of the change and the one before (``bist_en_guard``, every bench run).
+- Sign-off's mutant and coverage benches run Yosys's re-emitted Verilog in Verilator, which mishandles part-selects
+  with a negative start; the branch metric unit was rewritten with constant part-selects so that every reader
+  agrees.
