@@ -112,7 +112,7 @@ $(ECO_VIEWS_DIR)/munia_core.v: $(ECO_PNR_DIR)/final.odb
 .PHONY: eco-chip-gds
 eco-chip-gds: $(ECO_CHIP_DIR)/final.gds $(ECO_CHIP_DIR)/final.def
 
-# The ECO chip's database is a copy of release 1.0's, so that sign-off compares two files.
+# The ECO chip's database is a copy of release 1.0's in the ECO's own folder; eco-chip-unchanged compares the two.
 $(ECO_CHIP_DIR)/final.def: $(CHIP_PNR_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(CHIP_PNR_DIR)/final.def $(CHIP_PNR_DIR)/final.v $(@D)/

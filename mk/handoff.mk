@@ -1,8 +1,8 @@
 # HAND-OFF
 # Every view that chip integration receives, collected into build/handoff/ with a manifest of sizes, SHA-256 sums and
 # the commit. The chip's parasitics are those of its sign-off run, so make signoff comes first; the timing reports
-# and the BIST and scan results are those that make signoff leaves in the own checks' folder. The views are release
-# 1.1's, the ECO's core inside release 1.0's chip database.
+# and the BIST and scan results are those that make signoff leaves in the own checks' folder. The views are ECO 1's
+# (releases 1.1 and 1.2), the ECO's core inside release 1.0's chip database.
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_CORE_GDS     := $(ECO_PNR_DIR)/final.gds
 HANDOFF_VIEWS        := $(ECO_VIEWS_DIR)
