@@ -33,9 +33,10 @@ partition only. An integrator of release 1.0 updates:
      - 947, 948, 947 and 947 flops (were 944, 945, 944, 944)
 
 Release 1.2 hands over release 1.1's design again. An integrator of release 1.1 changes nothing: every view is
-release 1.1's, and only the chip's ECO sign-off configuration changed (design review, ER-6). The views built from
-this commit have release 1.1's SHA-256 sums (manifest ``runs/handoff_manifest_1.1.txt``); the release 1.2 run
-(``runs/release-1.2.rst``) compares every hand-off file with that manifest:
+release 1.1's, and only the chip's ECO sign-off configuration changed (design review, ER-6). In the release 1.2
+run (commit ad597a2, ``runs/release-1.2.rst``, manifest ``runs/handoff_manifest_1.2.txt``) every hand-off view has
+the SHA-256 of release 1.1's manifest (``runs/handoff_manifest_1.1.txt``), but for the dates that a run stamps into
+the GDS and the chip's SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,8 @@ this commit have release 1.1's SHA-256 sums (manifest ``runs/handoff_manifest_1.
      - SHA-256 ``42a88fce72e254beb463db1b24330619f986519f36c285a7e3b993d27f4f2b88``, as in release 1.1
    * - ``core/munia_core.gds``, ``chip/munia_chip.gds``
      - equal to release 1.1's under KLayout's ``strmcmp``; the SHA-256 differs by the dates in the records
+   * - ``chip/munia_chip_{slow,typ,fast}.spef``
+     - release 1.1's but for the ``*DATE`` line
    * - ``signoff/munia_chip_eco.toml``
      - the chip's sign-off with the ECO core's views and GDS, without the comparison of the chip database with
        itself

@@ -39,3 +39,7 @@ release-1.1,munia_core,synthesis in a clean checkout of e26e770 (22960 cells; as
 release-1.1,munia_chip,chip synthesis in a clean checkout of e26e770 (as chip-05),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
 release-1.1,munia_core_eco,patched copy in a clean checkout of e26e770 (22881 cells; as eco-1),flow/eco_function.tcl on pnr-11,signoff,0.82,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.3,1282930,,
 release-1.1,munia_chip_eco,release 1.0's chip database with the ECO core (as eco-1),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+release-1.2,munia_core,synthesis in a clean checkout of ad597a2 (22960 cells; as pnr-11),flow/settings.tcl,signoff,0.84,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.2,1281027,34.5,33.8
+release-1.2,munia_chip,chip synthesis in a clean checkout of ad597a2 (as chip-05),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+release-1.2,munia_core_eco,patched copy in a clean checkout of ad597a2 (22881 cells; as eco-1),flow/eco_function.tcl on pnr-11,signoff,0.82,0.00,0.14,0,0,0,0,2258.9 x 1066.0,53.3,1282930,,
+release-1.2,munia_chip_eco,release 1.0's chip database with the ECO core (as eco-1),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
