@@ -653,6 +653,8 @@ These are the open items of the README, "Closed and open":
   a DRC of the merged chip that opens the SRAMs will show them.
 - The decap's effect on supply noise is not measured. The static drop is 0.055% with decap (pnr-11) and 0.051%
   without (pnr-10), the decap holds 2.70 nF at typical (pnr-11), and no dynamic drop analysis was run.
+- Crosstalk is not analysed. After ECO 1 a ``clk`` net (``u_erasure.erased[0]``) runs 139 um beside the
+  ``spi_sclk`` trunk, whose registers read 12 ps later at the slow corner through its load alone (``runs/eco-1.rst``).
 - The AFE's falling-half registers are clocked 0.73 ns after the rising-half ones at the slow corner (0.07 ns on the
   core alone), through the input pads' slower falling edge. The chip passes, but a core reused behind other pads
   needs its AFE budget checked again.
