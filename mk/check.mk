@@ -141,17 +141,18 @@ CAPTURE_REFERENCE_SIM = $(SIM_RUN) $(SIM_GATE_FLAGS) +incdir+$(GATE_BENCH_DIR) $
 CAPTURE_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # $(call capture_run,FOLDER,MAP_OPTIONS): the chain map from the DEF, the reference run, the decision of its unknown
-# bits from the cell functions, then the run on the stitched netlist, all into FOLDER/capture.log.
+# bits from the cell functions (scripts/capture_decide.py), then the run on the stitched netlist, all into
+# FOLDER/capture.log.
 # A bit that the reference leaves unknown but that is the same for every state of the registers off the chains is
 # decided and compared in a second pass, in which the bench sets those registers to random states.
 define capture_run
 @mkdir -p $(1)
 python3 scripts/scan_chains.py $(OWN_DEF) --order $(1)/chains.txt > $(1)/capture.log 2>&1 \
-  && python3 scripts/capture_map.py map $(1)/chains.txt $(lastword $(OWN_NETLIST)) $(1)/capture_map.svh $(2) >> $(1)/capture.log 2>&1 \
+  && python3 scripts/capture_map.py $(1)/chains.txt $(lastword $(OWN_NETLIST)) $(1)/capture_map.svh $(2) >> $(1)/capture.log 2>&1 \
   && $(CAPTURE_REFERENCE_SIM) +incdir+$(1) +define+CAPTURE_REFERENCE $(CAPTURE_REFERENCE) $(GATE_BENCH_DIR)/scan_capture_tb.sv \
      $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt \
      >> $(1)/capture.log 2>&1 \
-  && python3 scripts/capture_map.py decide $(1)/chains.txt $(CAPTURE_REFERENCE) $(CAPTURE_LIBERTY) $(1)/expected.txt \
+  && python3 scripts/capture_decide.py $(1)/chains.txt $(CAPTURE_REFERENCE) $(CAPTURE_LIBERTY) $(1)/expected.txt \
      $(1)/decided.txt $(2) >> $(1)/capture.log 2>&1 \
   && $(GATE_SIM) +incdir+$(1) $(OWN_NETLIST) $(GATE_BENCH_DIR)/scan_capture_tb.sv $(SIM_TOP_FLAG) scan_capture_tb $(SIM_SEED_FLAG) 1 \
      +patterns=$(CAPTURE_PATTERNS) +expected=$(1)/expected.txt +decided=$(1)/decided.txt >> $(1)/capture.log 2>&1 || true

@@ -153,7 +153,7 @@ module scan_capture_tb;
     endfunction
 
     // The bits that the reference leaves unknown but that are the same for every state of the registers off the
-    // chains, as scripts/capture_map.py decides them from the cell functions.
+    // chains, as scripts/capture_decide.py decides them from the cell functions.
     function automatic bit read_decided();
         string decided_file;
         string name;
