@@ -215,9 +215,7 @@ eco-mutants-bad:
 # The whole routed ECO core, drawn as route-image draws release 1.0's.
 .PHONY: eco-route-image
 eco-route-image: $(ECO_PNR_DIR)/final.odb scripts/layout_image.tcl
-	IMAGE_DEF=$(ECO_PNR_DIR)/final.def IMAGE_PNG=$(ECO_PNR_DIR)/reports/final.png IMAGE_RESOLUTION=3.5 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(ECO_PNR_DIR)/logs/image_final.log 2>&1 \
-	  || { tail -n 20 $(ECO_PNR_DIR)/logs/image_final.log; exit 1; }
+	$(call route_image,$(ECO_PNR_DIR))
 
 # Picture of the changed area for the record.
 .PHONY: eco-image

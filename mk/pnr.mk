@@ -153,10 +153,13 @@ decap-figures-bad:
 	@grep -q '^FAIL decap capacitance: no subcircuit for sg13g2_decap_5' $(BUILD)/decap_bad/decap.txt \
 	  || { echo "decap-figures-bad: the unknown cell passed"; exit 1; }
 
-# The routed core, small enough to keep under runs/.
+# The routed core, small enough to keep under runs/. $(call route_image,LAYOUT_DIR) serves release 1.0 and the ECO.
+route_image = IMAGE_DEF=$(1)/final.def IMAGE_PNG=$(1)/reports/final.png IMAGE_RESOLUTION=3.5 \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(1)/logs/image_final.log 2>&1 \
+  || { tail -n 20 $(1)/logs/image_final.log; exit 1; }
+
 route-image: $(PNR_DIR)/final.odb scripts/layout_image.tcl
-	IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$(PNR_DIR)/reports/final.png IMAGE_RESOLUTION=3.5 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/image_final.log 2>&1
+	$(call route_image,$(PNR_DIR))
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/6_place.odb
