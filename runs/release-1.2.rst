@@ -228,3 +228,12 @@ CI
 
 ``.ci/run`` on a fresh clone of commit ad597a2, with an empty ``HOME`` and the reduced environment, passed in 1,040 s
 (``ci: 6 passed, 0 failed``).
+
+Later commits
+-------------
+
+After the run, two commits reorganize code without changing what it does: commit 70323df moves the capture test's
+decision step from ``scripts/capture_map.py decide`` into ``scripts/capture_decide.py``, and commit dc0672b gives
+``route-image`` and ``eco-route-image`` one make recipe. In the working checkout both capture runs (release 1.0 and
+the ECO) gave the same map, expected file, decided bits and log lines as before, ``own-capture-bad`` and
+``own-capture-decided-bad`` still failed as they must, and both pictures came out byte for byte as committed.
