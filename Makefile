@@ -21,6 +21,7 @@ include mk/eco.mk
 include mk/eco2.mk
 include mk/handoff.mk
 include mk/eco_checks.mk
+include mk/extraction.mk
 
 .PHONY: all test signoff clean
 all: place

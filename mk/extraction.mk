@@ -1,0 +1,38 @@
+# EXTRACTION CORRELATION
+# The flow's own extraction of ECO 1's routed core, redone with one difference to sign-off's parasitics step at a
+# time, against sign-off's parasitics of the same layout: the routed DEF read into a new database, a process corner
+# defined, the cut layers' resistances set again, three of the router's extraction options, and last the same script
+# in OpenROAD, whose extractor (OpenRCX) sign-off runs. Then the hand check of net1062 against four neighbours that run
+# beside it at the rules' smallest distance: parallel run from the DEF times the rules' coupling per um, against each
+# file's coupling between the two. Written to build/extraction/correlation.txt (runs/crosstalk-2.rst).
+EXTRACTION_DIR     := $(BUILD)/extraction
+EXTRACTION_LAYOUT  := $(ECO_PNR_DIR)
+EXTRACTION_SIGNOFF := $(SIGNOFF_OUT)/munia_core_eco/parasitics/typ_1p20V_25C.spef
+EXTRACTION_PAIRS   := _13146_ net4816 net1058 _15687_
+EXTRACTION_VARIANTS := flow:EXT_SOURCE=odb def:EXT_SOURCE=def corner:EXT_CORNER=1 cuts:EXT_CUTS=1 \
+                       reach_1:EXT_ARGS=-cc_model+1 reach_0:EXT_ARGS=-cc_model+0 context_0:EXT_ARGS=-context_depth+0 \
+                       threshold_1:EXT_ARGS=-coupling_threshold+1
+
+.PHONY: extraction-correlation
+extraction-correlation: $(EXTRACTION_LAYOUT)/final.odb $(EXTRACTION_LAYOUT)/final.def
+	@mkdir -p $(EXTRACTION_DIR)
+	@test -s $(EXTRACTION_SIGNOFF) || { echo "extraction-correlation: no sign-off parasitics $(EXTRACTION_SIGNOFF)"; exit 1; }
+	@for variant in $(EXTRACTION_VARIANTS); do \
+	  name=$${variant%%:*}; setting=$${variant#*:}; \
+	  env "$${setting//+/ }" EXT_ODB=$(EXTRACTION_LAYOUT)/final.odb EXT_DEF=$(EXTRACTION_LAYOUT)/final.def \
+	    EXT_SPEF=$(EXTRACTION_DIR)/$$name.spef $(PNR) -threads $(PNR_THREADS) -exit scripts/extraction_variant.tcl \
+	    > $(EXTRACTION_DIR)/$$name.log 2>&1 || { tail -n 5 $(EXTRACTION_DIR)/$$name.log; exit 1; }; \
+	done
+	@EXT_SOURCE=def EXT_DEF=$(EXTRACTION_LAYOUT)/final.def EXT_SPEF=$(EXTRACTION_DIR)/openrcx_def.spef \
+	  openroad -threads $(PNR_THREADS) -exit scripts/extraction_variant.tcl > $(EXTRACTION_DIR)/openrcx_def.log 2>&1 \
+	  || { tail -n 5 $(EXTRACTION_DIR)/openrcx_def.log; exit 1; }
+	@{ echo "Extraction correlation on $(EXTRACTION_LAYOUT)/final.def (nominal capacitance; sign-off's typical file is nominal)"; \
+	  python3 scripts/spef_split.py $(EXTRACTION_SIGNOFF) $(foreach v,$(EXTRACTION_VARIANTS),$(EXTRACTION_DIR)/$(firstword $(subst :, ,$(v))).spef) \
+	    $(EXTRACTION_DIR)/openrcx_def.spef; \
+	  for net in $(EXTRACTION_PAIRS); do echo; \
+	    (cd scripts && python3 pair_coupling.py --def $(abspath $(EXTRACTION_LAYOUT))/final.def --rules $(XTALK_RULES) \
+	      --tech-lef $(XTALK_TECH_LEF) --nets net1062 $$net --reach 0.3 \
+	      --spef flow=$(abspath $(EXTRACTION_DIR))/flow.spef --spef signoff=$(abspath $(EXTRACTION_SIGNOFF)) \
+	      --spef openrcx=$(abspath $(EXTRACTION_DIR))/openrcx_def.spef); \
+	  done; } > $(EXTRACTION_DIR)/correlation.txt 2>&1 || { cat $(EXTRACTION_DIR)/correlation.txt; exit 1; }
+	@cat $(EXTRACTION_DIR)/correlation.txt
