@@ -22,6 +22,7 @@ include mk/eco2.mk
 include mk/handoff.mk
 include mk/eco_checks.mk
 include mk/extraction.mk
+include mk/rules_views.mk
 
 .PHONY: all test signoff clean
 all: place
