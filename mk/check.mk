@@ -17,7 +17,8 @@ ci-function: chip-views eco-src
 	signoff run signoff/munia_core.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_core_function
 	signoff run signoff/munia_core_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_core_eco_function
 
-ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad own-antenna-bad decap-figures-bad
+ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad own-antenna-bad decap-figures-bad \
+        coupling-bound-test coupling-bound-bad
 
 ci-layout: place pnr-ci
 
@@ -91,7 +92,8 @@ endef
 
 .PHONY: own-crosstalk own-crosstalk-bad own-checks own-checks-bad own-scan own-scan-chip own-scan-bad own-capture own-capture-chip own-capture-bad own-capture-decided-bad own-reset-x own-reset-x-bad own-bist own-bist-chip own-bist-bad own-utilization-bad own-io-drop own-io-drop-bad own-flat-timing-bad \
         own-flat-timing own-clock-slew own-clock-slew-bad own-utilization own-grid-current own-grid-current-core \
-        own-grid-current-chip own-grid-current-bad own-antenna own-antenna-core own-antenna-chip own-antenna-bad
+        own-grid-current-chip own-grid-current-bad own-antenna own-antenna-core own-antenna-chip own-antenna-bad \
+        coupling-bound-test coupling-bound-bad
 
 own-checks: own-scan own-scan-chip own-capture own-capture-chip own-reset-x own-bist own-bist-chip own-utilization own-flat-timing own-clock-slew own-grid-current own-io-drop own-antenna
 
@@ -260,41 +262,112 @@ own-flat-timing-bad:
 
 # CROSSTALK BOUND
 # Both levels' final netlists and sign-off's parasitics, every mode at the slow and fast corners, once as sign-off
-# times them and once with each coupling capacitance counted twice on late arrivals and not at all on early ones. The
-# bound must hold; the tables list the clock nets and the worst paths' nets with their coupling.
+# times them, once with each coupling capacitance counted twice on late arrivals and not at all on early ones, and
+# once so on parasitics in which scripts/coupling_bound.py has moved each neighbour's part of the ground capacitance,
+# at every spacing that the extraction rules tabulate, into coupling (built in the run's extended/ folder from
+# sign-off's parasitics, its layout's DEF and the rules, read at run time). The bound must hold; the tables list the
+# clock nets and the worst paths' nets with their coupling.
 XTALK_JOBS ?= 4
+XTALK_RULES    := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+XTALK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+XTALK_CORNERS  := slow_1p08V_125C fast_1p32V_m40C
+# $(call crosstalk_extend,RUN_DIR,LEVEL,SIGNOFF_DIR)
+define crosstalk_extend
+mkdir -p $(1)/extended/$(2); \
+for corner in $(XTALK_CORNERS); do \
+  (cd scripts && python3 coupling_bound.py --spef $(abspath $(3))/parasitics/$$corner.spef --def $(abspath $(3))/layout/final.def \
+    --rules $(XTALK_RULES) --tech-lef $(XTALK_TECH_LEF) --out $(abspath $(1))/extended/$(2)/$$corner.spef \
+    --pairs $(abspath $(1))/extended/$(2)/$$corner.pairs --explain net1062) > $(1)/extended/$(2)/$$corner.log 2>&1 \
+  || { rm -f $(1)/extended/$(2)/$$corner.spef; echo "FAIL crosstalk bound: extended parasitics of the $(2), $$corner: see $(1)/extended/$(2)/$$corner.log" >> $(1)/extend.log; }; \
+done
+endef
 define crosstalk_run
 mkdir -p $(1)
+rm -f $(1)/extend.log
+$(call crosstalk_extend,$(1),core,$(2))
+$(call crosstalk_extend,$(1),chip,$(3))
 XTALK_LOG_DIR=$(1) XTALK_JOBS=$(XTALK_JOBS) XTALK_CHIP_NETLIST=$(3)/layout/final.v XTALK_CORE_NETLIST=$(2)/layout/final.v \
   XTALK_CHIP_SPEF_DIR=$(3)/parasitics XTALK_CORE_SPEF_DIR=$(2)/parasitics \
+  XTALK_EXT_CHIP_SPEF_DIR=$(1)/extended/chip XTALK_EXT_CORE_SPEF_DIR=$(1)/extended/core \
   sta -no_init -exit scripts/crosstalk_bound.tcl > $(1)/bound.log 2>&1 || true
+if [ -s $(1)/extend.log ]; then cat $(1)/extend.log >> $(1)/bound.log; fi
 python3 scripts/crosstalk_nets.py $(1)/core.func.slow_1p08V_125C.bound.nets --spef $(2)/parasitics/slow_1p08V_125C.spef \
   --def $(2)/layout/final.def > $(1)/nets_core.txt 2>&1 || echo "FAIL crosstalk nets: see $(1)/nets_core.txt" >> $(1)/bound.log
 python3 scripts/crosstalk_nets.py $(1)/chip.func.slow_1p08V_125C.bound.nets --spef $(3)/parasitics/slow_1p08V_125C.spef \
   --spef $(2)/parasitics/slow_1p08V_125C.spef=u_core --def $(3)/layout/final.def --def $(2)/layout/final.def=u_core \
   > $(1)/nets_chip.txt 2>&1 || echo "FAIL crosstalk nets: see $(1)/nets_chip.txt" >> $(1)/bound.log
-sed -n '/^level /,/^$$/p' $(1)/bound.log
-head -n 1 $(1)/nets_core.txt $(1)/nets_chip.txt
+python3 scripts/crosstalk_nets.py $(1)/core.func.slow_1p08V_125C.extended.nets --spef $(1)/extended/core/slow_1p08V_125C.spef \
+  --def $(2)/layout/final.def > $(1)/nets_core_extended.txt 2>&1 \
+  || echo "FAIL crosstalk nets: see $(1)/nets_core_extended.txt" >> $(1)/bound.log
+sed -n '/^setup and hold/,/^$$/p' $(1)/bound.log
+head -n 1 $(1)/nets_core.txt $(1)/nets_chip.txt $(1)/nets_core_extended.txt
 endef
 
 own-crosstalk:
 	@$(call crosstalk_run,$(OWN_DIR)/crosstalk,$(CORE_SIGNOFF),$(CHIP_SIGNOFF))
-	@$(call own_record,own_crosstalk,$(OWN_DIR)/crosstalk/bound.log,$$(tail -n 1 $(OWN_DIR)/crosstalk/bound.log | sed 's/^FAIL [^:]*: //'))
+	@$(call own_record,own_crosstalk,$(OWN_DIR)/crosstalk/bound.log,$$(tail -n 1 $(OWN_DIR)/crosstalk/bound.log | sed 's/^FAIL [^:]*: //')$$(grep -q '^FAIL crosstalk bound: bound: met; extended: ' $(OWN_DIR)/crosstalk/bound.log && echo '; cause: coupling at spacings beyond the smallest distance of the extraction rules, which file it as ground, on clock and data nets (runs/crosstalk-2.rst)'))
 
 # Release 1.0's and ECO 1's layouts, whose metal the crosstalk ECO mends, must fail the bound on the traceback's
 # release_nibble paths.
 define crosstalk_bad
 $(call crosstalk_run,$(OWN_DIR)/crosstalk_bad/$(1),$(2),$(3))
 tail -n 1 $(OWN_DIR)/crosstalk_bad/$(1)/bound.log
-grep -q '^FAIL crosstalk bound: core func slow_1p08V_125C setup -' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
+grep -q '^MISS core func slow_1p08V_125C bound setup -' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
   && grep -q '^xtalk endpoint max -[0-9.]* u_decoder.u_traceback.release_nibble' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
-  || { echo "own-crosstalk-bad: the $(1) layout did not fail the bound on release_nibble"; exit 1; }
+  && grep -q '^MISS core func slow_1p08V_125C extended setup -' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
+  && grep -q '^xtalk endpoint max -[0-9.]* u_decoder.u_traceback.release_nibble' $(OWN_DIR)/crosstalk_bad/$(1)/core.func.slow_1p08V_125C.extended.log \
+  || { echo "own-crosstalk-bad: the $(1) layout did not fail the bound and the extended bound on release_nibble"; exit 1; }
 endef
 
 own-crosstalk-bad:
 	@$(call crosstalk_bad,release,$(SIGNOFF_OUT)/munia_core,$(SIGNOFF_OUT)/munia_chip)
 	@$(call crosstalk_bad,eco1,$(SIGNOFF_OUT)/munia_core_eco,$(SIGNOFF_OUT)/munia_chip_eco)
 	@echo "own-crosstalk-bad: release 1.0's and ECO 1's layouts fail the bound as they must"
+
+# EXTENDED COUPLING CASE
+# Four nets on Metal3 and Metal2 beside a VSS stripe, written by the case's make_case.py into the build folder, whose
+# added coupling is worked by hand from the rules in the case's expected.txt. Net c has less ground than its added
+# coupling, so its section takes the clamp.
+COUPLING_CASE := tests/cases/coupling_bound
+COUPLING_DIR  := $(BUILD)/tests/coupling_bound
+COUPLING_FILES := $(COUPLING_DIR)/case
+# $(call coupling_bound_run,NAME,SPEF,DEF)
+define coupling_bound_run
+(cd scripts && python3 coupling_bound.py --spef $(abspath $(2)) --def $(abspath $(3)) --rules $(XTALK_RULES) \
+  --tech-lef $(XTALK_TECH_LEF) --out $(abspath $(COUPLING_DIR))/$(1).spef --pairs $(abspath $(COUPLING_DIR))/$(1).pairs) \
+  > $(COUPLING_DIR)/$(1).log 2>&1
+endef
+
+coupling-bound-test:
+	@mkdir -p $(COUPLING_DIR)
+	@rm -f $(COUPLING_DIR)/case.spef $(COUPLING_DIR)/case.pairs
+	@python3 $(COUPLING_CASE)/make_case.py $(COUPLING_FILES)
+	@$(call coupling_bound_run,case,$(COUPLING_FILES)/case.spef,$(COUPLING_FILES)/case.def) \
+	  || { cat $(COUPLING_DIR)/case.log; echo "FAIL coupling bound case: the generator stopped"; exit 1; }
+	@python3 $(COUPLING_CASE)/compare.py --expected $(COUPLING_CASE)/expected.txt --pairs $(COUPLING_DIR)/case.pairs \
+	  --input-spef $(COUPLING_FILES)/case.spef --output-spef $(COUPLING_DIR)/case.spef
+
+# A coupling value given as a triplet, which the generator does not read, a path that goes on past a via onto the
+# via's other layer, and a hand figure raised by 10% must each fail with their own message.
+coupling-bound-bad: coupling-bound-test
+	@if $(call coupling_bound_run,unparsed_cap,$(COUPLING_FILES)/unparsed_cap.spef,$(COUPLING_FILES)/case.def); then \
+	  echo "coupling-bound-bad: the unparsed *CAP line passed"; exit 1; fi
+	@tail -n 1 $(COUPLING_DIR)/unparsed_cap.log
+	@grep -q "^coupling bound: .*unparsed line '5 \*1:2 \*3:1 0.001:0.0011:0.0012'" $(COUPLING_DIR)/unparsed_cap.log \
+	  || { echo "coupling-bound-bad: the unparsed *CAP line did not stop the generator"; exit 1; }
+	@if $(call coupling_bound_run,after_via,$(COUPLING_FILES)/case.spef,$(COUPLING_FILES)/after_via.def); then \
+	  echo "coupling-bound-bad: the path past a via passed"; exit 1; fi
+	@tail -n 1 $(COUPLING_DIR)/after_via.log
+	@grep -q '^net geometry: net a goes on after a via' $(COUPLING_DIR)/after_via.log \
+	  || { echo "coupling-bound-bad: the path past a via did not stop the generator"; exit 1; }
+	@awk '$$1 == "pair" && $$2 == "a" && $$3 == "b" { $$4 *= 1.1 } 1' $(COUPLING_CASE)/expected.txt > $(COUPLING_DIR)/expected_off.txt
+	@if python3 $(COUPLING_CASE)/compare.py --expected $(COUPLING_DIR)/expected_off.txt --pairs $(COUPLING_DIR)/case.pairs \
+	  --input-spef $(COUPLING_FILES)/case.spef --output-spef $(COUPLING_DIR)/case.spef > $(COUPLING_DIR)/compare_off.log 2>&1; then \
+	  echo "coupling-bound-bad: the figure 10% off passed"; exit 1; fi
+	@grep -m1 '^FAIL' $(COUPLING_DIR)/compare_off.log || true
+	@grep -q '^FAIL coupling bound case: pair a b ' $(COUPLING_DIR)/compare_off.log \
+	  || { echo "coupling-bound-bad: the figure 10% off did not fail on the pair a b"; exit 1; }
+	@echo "coupling-bound-bad: the unparsed line, the path past a via and the figure 10% off fail as they must"
 
 # CLOCK SLEW
 # N/A while no SDC sets set_max_transition -clock_path; with such a limit, the flat sessions' slews are judged.

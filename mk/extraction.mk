@@ -36,3 +36,23 @@ extraction-correlation: $(EXTRACTION_LAYOUT)/final.odb $(EXTRACTION_LAYOUT)/fina
 	      --spef openrcx=$(abspath $(EXTRACTION_DIR))/openrcx_def.spef); \
 	  done; } > $(EXTRACTION_DIR)/correlation.txt 2>&1 || { cat $(EXTRACTION_DIR)/correlation.txt; exit 1; }
 	@cat $(EXTRACTION_DIR)/correlation.txt
+
+# HAND CHECK OF THE EXTENDED BOUND
+# net1062 on ECO 2's layout against its three largest neighbours in the extended bound: each parallel run from the DEF
+# with the rules' ground column at its spacing less the first row's (scripts/pair_coupling.py --added, which applies
+# no shielding), beside the pieces that scripts/coupling_bound.py gave for the same neighbour (nominal fF; its figure
+# is lower where a nearer wire shields a run). Needs make own-crosstalk on the ECO 2 layout first.
+HAND_CHECK_LOG   := $(ECO2_DIR)/own/crosstalk/extended/core/slow_1p08V_125C.log
+HAND_CHECK_NETS  := net934 net1058 net4816
+
+.PHONY: crosstalk-hand-check
+crosstalk-hand-check:
+	@test -s $(HAND_CHECK_LOG) || { echo "crosstalk-hand-check: no extended parasitics log $(HAND_CHECK_LOG)"; exit 1; }
+	@mkdir -p $(EXTRACTION_DIR)
+	@for net in $(HAND_CHECK_NETS); do \
+	  (cd scripts && python3 pair_coupling.py --def $(abspath $(SIGNOFF_OUT))/munia_core_eco2/layout/final.def \
+	    --rules $(XTALK_RULES) --tech-lef $(XTALK_TECH_LEF) --nets net1062 $$net --added) || exit 1; \
+	  awk -v net=$$net '/^explain net1062/ { on = 1; next } on && /^  [A-Z]/ && $$NF == net { sum += $$5; print "  script " $$0 } \
+	    END { printf "script sum for %s: %.4f fF\n\n", net, sum }' $(HAND_CHECK_LOG); \
+	done > $(EXTRACTION_DIR)/hand_check.txt 2>&1 || { cat $(EXTRACTION_DIR)/hand_check.txt; exit 1; }
+	@cat $(EXTRACTION_DIR)/hand_check.txt

@@ -5,15 +5,20 @@
 # bound: each coupling capacitance counted twice on late arrivals (the neighbour switches the other way) and not at
 # all on early arrivals (it switches the same way). The timer takes the factor only with the couplings kept in the
 # network; read without -keep_capacitive_coupling, a factor of 0.5 or 2 left every net as at 1.
+# extended: the bound on parasitics in which scripts/coupling_bound.py has moved each neighbour's part of the ground
+# capacitance, at every spacing that the extraction rules tabulate, into coupling (XTALK_EXT_CORE_SPEF_DIR and
+# XTALK_EXT_CHIP_SPEF_DIR, built from sign-off's parasitics and layouts).
 
 source [file join [file dirname [info script]] flat_session.tcl]
 
 set modes {func bist shift capture}
 set corners {slow_1p08V_125C fast_1p32V_m40C}
-set analyses {ordinary bound}
+set analyses {ordinary bound extended}
 set core_instance u_core
 flat_inputs XTALK  ;# chip_netlist, core_netlist, chip_spef_dir, core_spef_dir, chip_sdc, core_sdc
 set levels [flat_setting XTALK_LEVELS {core chip}]
+set ext_core_spef_dir [flat_setting XTALK_EXT_CORE_SPEF_DIR ""]
+set ext_chip_spef_dir [flat_setting XTALK_EXT_CHIP_SPEF_DIR ""]
 set late_factor 2.0
 set early_factor 0.0
 
@@ -36,11 +41,15 @@ if {[flat_setting XTALK_SESSION ""] eq ""} {
       exit 1
     }
     lappend files $core_netlist $core_sdc
-    lappend spef_dirs $core_spef_dir
+    lappend spef_dirs $core_spef_dir $ext_core_spef_dir
     if {$level eq "chip"} {
       lappend files $chip_netlist $chip_sdc
-      lappend spef_dirs $chip_spef_dir
+      lappend spef_dirs $chip_spef_dir $ext_chip_spef_dir
     }
+  }
+  if {$ext_core_spef_dir eq "" || $ext_chip_spef_dir eq ""} {
+    puts "FAIL crosstalk bound: XTALK_EXT_CORE_SPEF_DIR and XTALK_EXT_CHIP_SPEF_DIR name no folder of extended parasitics"
+    exit 1
   }
   set missing [flat_missing_inputs [lsort -unique $files] $corners [lsort -unique $spef_dirs]]
   if {[llength $missing] > 0} {
@@ -59,6 +68,7 @@ if {[flat_setting XTALK_SESSION ""] eq ""} {
     }
   }
   set problems {}
+  set misses {}
   while {[llength $queue] > 0} {
     set running {}
     foreach session [lrange $queue 0 [expr {$jobs - 1}]] {
@@ -78,10 +88,10 @@ if {[flat_setting XTALK_SESSION ""] eq ""} {
   }
 
   # RESULTS
-  set worst_setup {}
-  set worst_hold {}
-  puts [format "%-5s %-8s %-16s %9s %9s %9s %9s  %9s %9s %9s %9s" level mode corner \
-    setup_ns bound tns bound hold_ns bound tns bound]
+  set worst {}
+  puts "setup and hold: worst slack (ns) and total negative slack (ns), ordinary, bound, extended bound"
+  puts [format "%-5s %-8s %-16s %8s %8s %8s %8s %8s %8s  %8s %8s %8s %8s %8s %8s" level mode corner \
+    setup bound ext tns bound ext hold bound ext tns bound ext]
   foreach level $levels {
     foreach mode $modes {
       foreach corner $corners {
@@ -98,45 +108,93 @@ if {[flat_setting XTALK_SESSION ""] eq ""} {
         if {$row eq ""} {
           continue
         }
-        lassign [dict get $row ordinary] setup setup_tns hold hold_tns
-        lassign [dict get $row bound] bound_setup bound_setup_tns bound_hold bound_hold_tns
-        puts [format "%-5s %-8s %-16s %9.3f %9.3f %9.3f %9.3f  %9.3f %9.3f %9.3f %9.3f" $level $mode $corner \
-          $setup $bound_setup $setup_tns $bound_setup_tns $hold $bound_hold $hold_tns $bound_hold_tns]
-        if {$bound_setup < 0} {
-          lappend problems "$level $mode $corner setup $bound_setup ns (TNS $bound_setup_tns)"
+        set figures {}
+        foreach index {0 1 2 3} {
+          foreach analysis $analyses {
+            lappend figures [lindex [dict get $row $analysis] $index]
+          }
         }
-        if {$bound_hold < 0} {
-          lappend problems "$level $mode $corner hold $bound_hold ns (TNS $bound_hold_tns)"
-        }
-        if {$worst_setup eq "" || $bound_setup < $worst_setup} {
-          set worst_setup $bound_setup
-        }
-        if {$worst_hold eq "" || $bound_hold < $worst_hold} {
-          set worst_hold $bound_hold
+        puts [format "%-5s %-8s %-16s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" \
+          $level $mode $corner {*}$figures]
+        foreach analysis {bound extended} {
+          lassign [dict get $row $analysis] setup setup_tns hold hold_tns
+          if {$setup < 0} {
+            lappend misses [list $analysis setup $setup $setup_tns "$level $mode $corner"]
+          }
+          if {$hold < 0} {
+            lappend misses [list $analysis hold $hold $hold_tns "$level $mode $corner"]
+          }
+          foreach {kind value} [list setup $setup hold $hold] {
+            if {![dict exists $worst $analysis.$kind] || $value < [dict get $worst $analysis.$kind]} {
+              dict set worst $analysis.$kind $value
+            }
+          }
         }
       }
     }
   }
 
   # WORST PATHS OF THE BOUND
-  foreach level $levels {
-    foreach corner $corners {
-      set log $log_dir/[session_key $level func $corner bound].log
-      if {[file exists $log]} {
-        puts "\n$level func $corner bound, worst endpoints"
-        catch {puts [exec grep {^xtalk endpoint } $log]}
+  foreach analysis {bound extended} {
+    foreach level $levels {
+      foreach mode $modes {
+        foreach corner $corners {
+          set log $log_dir/[session_key $level $mode $corner $analysis].log
+          if {[file exists $log] && ![catch {exec grep {^xtalk endpoint } $log} ends]} {
+            if {$mode eq "func" || [regexp {xtalk endpoint \S+ -} $ends]} {
+              puts "\n$level $mode $corner $analysis, worst endpoints"
+              puts $ends
+            }
+          }
+        }
       }
     }
   }
   puts ""
-  puts "FIGURE crosstalk_setup_slack_ns $worst_setup"
-  puts "FIGURE crosstalk_hold_slack_ns $worst_hold"
+  foreach analysis {bound extended} {
+    foreach kind {setup hold} {
+      if {![dict exists $worst $analysis.$kind]} {
+        lappend problems "no $analysis $kind figure"
+        dict set worst $analysis.$kind none
+      }
+    }
+  }
+  puts "FIGURE crosstalk_setup_slack_ns [dict get $worst bound.setup]"
+  puts "FIGURE crosstalk_hold_slack_ns [dict get $worst bound.hold]"
+  puts "FIGURE crosstalk_extended_setup_slack_ns [dict get $worst extended.setup]"
+  puts "FIGURE crosstalk_extended_hold_slack_ns [dict get $worst extended.hold]"
+  foreach miss $misses {
+    lassign $miss analysis kind slack tns where
+    puts "MISS $where $analysis $kind $slack ns (TNS $tns)"
+  }
+  if {[llength $misses] > 0} {
+    set summary {}
+    foreach analysis {bound extended} {
+      set found [lsearch -all -inline -index 0 $misses $analysis]
+      if {[llength $found] == 0} {
+        lappend summary "$analysis: met"
+        continue
+      }
+      set parts {}
+      foreach kind {setup hold} {
+        set worst_miss [lindex [lsort -real -index 2 [lsearch -all -inline -index 1 $found $kind]] 0]
+        if {$worst_miss ne ""} {
+          lassign $worst_miss - - slack tns where
+          lappend parts "$kind $slack ns (TNS $tns, $where)"
+        }
+      }
+      lappend summary "$analysis: [llength $found] misses, worst [join $parts {, }]"
+    }
+    lappend problems [join $summary {; }]
+  }
   if {[llength $problems] > 0} {
     puts "FAIL crosstalk bound: [join $problems {; }]"
     exit 1
   }
-  puts "PASS crosstalk bound: worst setup $worst_setup ns, worst hold $worst_hold ns with coupling x$late_factor late and\
-    x$early_factor early, [llength $levels] levels, [llength $modes] modes, [llength $corners] corners"
+  puts "PASS crosstalk bound: worst setup [dict get $worst bound.setup] ns, worst hold [dict get $worst bound.hold] ns\
+    with coupling x$late_factor late and x$early_factor early; at every tabulated spacing, worst setup\
+    [dict get $worst extended.setup] ns, worst hold [dict get $worst extended.hold] ns; [llength $levels] levels,\
+    [llength $modes] modes, [llength $corners] corners"
   exit 0
 }
 
@@ -152,12 +210,18 @@ if {$level eq "chip"} {
   flat_core_constraints $core_sdc $core_instance {create_clock create_generated_clock set_clock_uncertainty
     set_timing_derate set_driving_cell set_load set_input_delay set_output_delay}
   set parasitics [list $chip_spef_dir/$corner.spef {} $core_spef_dir/$corner.spef $core_instance]
+  if {$analysis eq "extended"} {
+    set parasitics [list $ext_chip_spef_dir/$corner.spef {} $ext_core_spef_dir/$corner.spef $core_instance]
+  }
 } else {
   read_verilog $core_netlist
   link_design munia_core
   set clock_tree_built 1
   read_sdc $core_sdc
   set parasitics [list $core_spef_dir/$corner.spef {}]
+  if {$analysis eq "extended"} {
+    set parasitics [list $ext_core_spef_dir/$corner.spef {}]
+  }
 }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -1,10 +1,13 @@
 """Hand check of the coupling between two nets: their parallel runs on each layer from the DEF, times the extraction
 rules' coupling per um at each run's spacing, against the coupling between them in each SPEF file given.
 
-Usage: pair_coupling.py --def F --rules R --tech-lef L --nets A B [--spef LABEL=FILE ...] [--reach UM]
+Usage: pair_coupling.py --def F --rules R --tech-lef L --nets A B [--spef LABEL=FILE ...] [--reach UM] [--added]
 Runs are listed at every spacing up to --reach (default 2.6 um, the rules' last distance on Metal1 to Metal5); the
 rules' coupling column is read at each run's spacing for every context of the layer (lowest and highest), and the
 sums are given beside each SPEF's figure. SPEF figures are scaled to pF by the file's C_UNIT.
+With --added, each run also gets the coupling that the extended crosstalk bound adds for it: the largest, over the
+layer's tables, of the ground column at the run's spacing less the ground column at the table's first distance
+(less nothing where that first row has no coupling), times the run; shielding by nearer wires is not applied here.
 """
 import argparse
 import sys
@@ -83,6 +86,7 @@ def main():
     parser.add_argument("--nets", nargs=2, required=True)
     parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--reach", type=float, default=2.6)
+    parser.add_argument("--added", action="store_true")
     args = parser.parse_args()
     net_a, net_b = args.nets
     boxes, _ = net_geometry.read_wires(args.def_path, args.tech_lef, nets={net_a, net_b}, special=False)
@@ -93,15 +97,27 @@ def main():
     deck = rcx_deck.read_deck(args.rules)
     runs = parallel_runs(boxes_a, boxes_b, args.reach)
     print(f"pair {net_a} / {net_b}: {len(boxes_a)} and {len(boxes_b)} wire rectangles in {args.def_path}")
-    print(f"{'layer':10s} {'spacing um':>10s} {'run um':>9s} {'cc fF/um lo':>12s} {'hi':>8s} {'cc fF lo':>9s} {'hi':>8s}")
-    total_lo = total_hi = 0.0
+    print(f"{'layer':10s} {'spacing um':>10s} {'run um':>9s} {'cc fF/um lo':>12s} {'hi':>8s} {'cc fF lo':>9s} {'hi':>8s}"
+          + (f" {'added fF/um':>11s} {'added fF':>9s}" if args.added else ""))
+    total_lo = total_hi = total_added = 0.0
     for layer, spacing, length in sorted(runs):
         values = [table.at(spacing)[0] * 1000 for table in deck[layer]]
         lo, hi = min(values), max(values)
         total_lo += lo * length
         total_hi += hi * length
-        print(f"{layer:10s} {spacing:10.3f} {length:9.3f} {lo:12.4f} {hi:8.4f} {lo * length:9.4f} {hi * length:8.4f}")
-    print(f"{'sum':10s} {'':10s} {sum(r[2] for r in runs):9.3f} {'':12s} {'':8s} {total_lo:9.4f} {total_hi:8.4f}")
+        line = f"{layer:10s} {spacing:10.3f} {length:9.3f} {lo:12.4f} {hi:8.4f} {lo * length:9.4f} {hi * length:8.4f}"
+        if args.added:
+            added = 0.0
+            for table in deck[layer]:
+                if spacing > table.rows[-1][0]:
+                    continue
+                floor = table.rows[0][2] if table.rows[0][1] > 0 else 0.0
+                added = max(added, (table.at(spacing)[1] - floor) * 1000)
+            total_added += added * length
+            line += f" {added:11.4f} {added * length:9.4f}"
+        print(line)
+    print(f"{'sum':10s} {'':10s} {sum(r[2] for r in runs):9.3f} {'':12s} {'':8s} {total_lo:9.4f} {total_hi:8.4f}"
+          + (f" {'':11s} {total_added:9.4f}" if args.added else ""))
     for item in args.spef:
         label, path = item.split("=", 1)
         pair, ground, coupling = spef_couplings(path, net_a, net_b)
