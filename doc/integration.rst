@@ -167,6 +167,45 @@ The modes are those of the specification (``func``, ``bist``, ``shift``, ``captu
      - scan capture on the final netlist against the synthesized netlist
      - ``make signoff``
 
+Extraction of the hand-off parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two levels' parasitics come from two extractions of the same rules file. Release 1.3's figures, nominal where
+the corner is typical:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 12 16
+
+   * - Files
+     - Extraction
+     - Ground pF
+     - Coupling pF
+     - Coupling share
+   * - ``core/munia_core_{slow,typ,fast}.spef``, and ``core/munia_core_{slow,typ,fast}.lib`` timed on them
+     - the flow's own, by the place-and-route tool (``flow/final.tcl``)
+     - 124.55
+     - 117.92
+     - 48.6%
+   * - ``chip/munia_chip_{slow,typ,fast}.spef`` (43 port nets)
+     - sign-off's, by OpenROAD's OpenRCX
+     - 1.40
+     - 0.58
+     - 29.3%
+   * - for comparison, sign-off's own extraction of the ECO 2 core, on which its core timing runs
+     - sign-off's, by OpenROAD's OpenRCX
+     - 167.05
+     - 65.58
+     - 28.2%
+
+The slow and fast files are the typical one with the capacitance unit moved by 1.12 and 0.88. The flow's extraction
+does not follow the rules: its couplings at the rules' smallest distance fall up to 31% short of the rules' tables,
+and its vias carry about a tenth of the LEF's resistance (``runs/crosstalk-2.rst``). An integrator who times the
+core flat with ``munia_core.v`` and the core's SPEF therefore sees 4% more capacitance and less resistance than the
+sign-off. A later release's core views come from the rules' extraction (``make eco2-rules-views``). On ECO 2's layout
+they would move the core's ``clk`` insertion delay by +0.144 ns at the slow corner, its hold constraints at the pins
+by up to +0.072 ns and ``irq``'s output transition at the largest load by up to +0.246 ns.
+
 The chip's sign-off times the core through its Liberty views. These are written with ``test_mode`` low, so in
 ``shift`` and ``capture`` the paths across the boundary rest on flat timing of both levels, which reads
 ``munia_core.v`` with its parasitics under ``u_core`` (``make own-flat-timing``, and the reports under

@@ -78,8 +78,9 @@ What the bound assumes and leaves out
   sign-off.
 - Slew and capacitance limits are judged by sign-off with the couplings grounded once, not under the bound.
 - The typical corner is not run; the slow corner bounds setup and the fast corner hold.
-- The bound reads sign-off's extraction. The flow's own extraction (the platform's rules) splits the same total
-  differently, 49% coupling against sign-off's 28.5% on the ECO 1 core, and the bound on it is tighter (below).
+- The bound reads sign-off's extraction. The flow's own extraction splits the same total differently, 49% coupling
+  against sign-off's 28.5% on the ECO 1 core, and the bound on it is tighter (below). Correction: both read the
+  same rules file, and the difference is the extraction engine (``runs/crosstalk-2.rst``).
 
 Release 1.2's layouts: the bound fails
 --------------------------------------
@@ -257,6 +258,10 @@ Coupling on sign-off's slow extraction, before (ECO 1) and after (ECO 2), in pF:
 At twice the spacing the extraction rules count no coupling capacitance: what they still see of the neighbours is
 ground capacitance, which both analyses count once. ``net1062``'s total falls from 0.224 to 0.125 pF.
 
+Correction: the zeros above are the rules' filing, not the physics. The rules tabulate coupling at the smallest
+distance only and file a neighbour further away as ground, so this bound saw no neighbour at twice the spacing.
+``runs/crosstalk-2.rst`` counts those neighbours, and ECO 2's layouts then fail.
+
 The reroute has a cost in the clock tree. The ``clk`` trunks keep their buffers but not their wires: 
 ``clknet_7_15_0_clk`` grew from 1,043 to 1,201 um, and the branch to ``clkbuf_8_76__f_clk`` arrives 79 ps later at
 the fast corner (0.124 to 0.202 ns for that stage), so a scan hold path from ``u_decoder.u_acs.second_word_q[11]``
@@ -329,6 +334,10 @@ The flow's own extraction
 
 The layout flow extracts with the platform's rules, sign-off with the kit's. Their totals agree within 5%, but the
 platform's rules count 118.5 pF of the ECO 1 core's 242.8 pF as coupling (49%), sign-off's 66.4 of 232.8 pF (28.5%).
+
+Correction: the platform's and the kit's rules files are the same file (one SHA-256). The difference is the
+extraction engine: the router's own gives the flow's figures, OpenROAD's OpenRCX gives sign-off's, and a hand check
+shows sign-off's following the rules and the flow's not (``runs/crosstalk-2.rst``).
 The bound on the flow's extraction of the core (``final_slow.spef``, ``final_fast.spef``, core level only, not a
 check of the project) is much tighter:
 

@@ -54,3 +54,7 @@ release-1.3,munia_core_eco,patched copy in a clean checkout of 7d7878f (22881 ce
 release-1.3,munia_chip_eco,release 1.0's chip database with the ECO core (as eco-1),flow/chip/settings.tcl,signoff,1.67,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
 release-1.3,munia_core_eco2,ECO 1's netlist in a clean checkout of 7d7878f (22881 cells; as crosstalk-1),flow/eco_crosstalk.tcl on eco-1,signoff,0.81,0.00,0.07,0,0,0,0,2258.9 x 1066.0,53.3,1282930,,
 release-1.3,munia_chip_eco2,release 1.0's chip database with the ECO 2 core (as crosstalk-1),flow/chip/settings.tcl,signoff,1.66,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+crosstalk-2,munia_core,release 1.0's layout (pnr-11) with sign-off's parasitics,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.89,-15.55,-0.41,,,,,2258.9 x 1066.0,53.2,1281027,,
+crosstalk-2,munia_core,ECO 1's layout (eco-1) with sign-off's parasitics,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.89,-16.40,-0.41,,,,,2258.9 x 1066.0,53.3,1282930,,
+crosstalk-2,munia_core,ECO 2's layout (crosstalk-1) with sign-off's parasitics,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.68,-14.64,-0.45,,,,,2258.9 x 1066.0,53.3,1282930,,
+crosstalk-2,munia_chip,release 1.0's chip database with the ECO 2 core (as crosstalk-1),scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.68,-14.64,-0.45,,,,,2349.6 x 1179.4,88.6,2453681,,
