@@ -32,14 +32,16 @@ ci-early: place chip-views chip-early
 # Every layout from a clean checkout to GDS first: both levels of release 1.0, then ECO 1 on release 1.0's core and
 # its chip, then ECO 2 on ECO 1's core and its chip. Then release 1.0's runs (the core's before the chip's, then the
 # project's own checks), ECO 1's (signoff-eco) and ECO 2's (signoff-eco2), which share no file and go side by side
-# under make -j. Last, the crosstalk bound must fail on the two layouts whose metal ECO 2 mends.
+# under make -j. Last, the crosstalk bound must fail on the two layouts whose metal ECO 2 mends; it runs even when a
+# sign-off run or an own check has failed, and that failure then decides.
 # SIGNOFF_FLAGS=--release gives every level the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-layouts signoff-release
 signoff:
 	$(MAKE) signoff-layouts
-	$(MAKE) signoff-release signoff-eco signoff-eco2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) -k signoff-release signoff-eco signoff-eco2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-crosstalk-bad
+	@exit $$(cat $(BUILD)/signoff.status)
 
 signoff-layouts: $(PNR_DIR)/final.gds $(VIEW_FILES) $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib \
     $(CHIP_SYNTH_NETLIST) eco-layouts eco2-layouts

@@ -111,9 +111,11 @@ ECO2_OWN_SETTINGS  = OWN_DIR=$(ECO2_DIR)/own OWN_KEY_PREFIX=eco2_ GATE_BENCH_DIR
 
 .PHONY: eco2-own-checks
 eco2-own-checks: $(ECO_SRC)/.patched
-	$(MAKE) own-checks own-crosstalk $(ECO2_OWN_SETTINGS)
+	$(MAKE) own-checks $(ECO2_OWN_SETTINGS)
+	$(MAKE) own-crosstalk $(ECO2_OWN_SETTINGS); echo $$? > $(ECO2_DIR)/own_crosstalk.status
 	$(MAKE) clock-figures $(ECO2_OWN_SETTINGS)
 	$(MAKE) timing-reports $(ECO2_OWN_SETTINGS)
+	@exit $$(cat $(ECO2_DIR)/own_crosstalk.status)
 
 # SIGN-OFF OF ECO 2
 # The core's run comes before the chip's, which reads its report; the own checks follow the chip's run even when it
@@ -124,9 +126,9 @@ signoff-eco2:
 	signoff run -j $(PNR_THREADS) signoff/munia_core_eco2.toml --out $(ECO2_CORE_SIGNOFF) $(SIGNOFF_FLAGS)
 	signoff run signoff/munia_chip_eco2.toml -j $(CHIP_THREADS) --out $(ECO2_CHIP_SIGNOFF) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(ECO2_DIR)/chip_signoff.status
-	$(MAKE) eco2-own-checks
+	$(MAKE) eco2-own-checks; echo $$? > $(ECO2_DIR)/own_checks.status
 	$(MAKE) eco2-unchanged
-	@exit $$(cat $(ECO2_DIR)/chip_signoff.status)
+	@exit $$(( $$(cat $(ECO2_DIR)/chip_signoff.status) || $$(cat $(ECO2_DIR)/own_checks.status) ))
 
 # The whole routed ECO 2 core, drawn as route-image draws release 1.0's.
 .PHONY: eco2-route-image
