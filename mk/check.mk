@@ -315,7 +315,7 @@ define crosstalk_bad
 $(call crosstalk_run,$(OWN_DIR)/crosstalk_bad/$(1),$(2),$(3))
 tail -n 1 $(OWN_DIR)/crosstalk_bad/$(1)/bound.log
 grep -q '^MISS core func slow_1p08V_125C bound setup -' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
-  && grep -q '^xtalk endpoint max -[0-9.]* u_decoder.u_traceback.release_nibble' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
+  && grep -q '^xtalk endpoint max -[0-9.]* u_decoder.u_traceback.release_nibble' $(OWN_DIR)/crosstalk_bad/$(1)/core.func.slow_1p08V_125C.bound.log \
   && grep -q '^MISS core func slow_1p08V_125C extended setup -' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
   && grep -q '^xtalk endpoint max -[0-9.]* u_decoder.u_traceback.release_nibble' $(OWN_DIR)/crosstalk_bad/$(1)/core.func.slow_1p08V_125C.extended.log \
   || { echo "own-crosstalk-bad: the $(1) layout did not fail the bound and the extended bound on release_nibble"; exit 1; }

@@ -1,34 +1,3 @@
-"""Parasitics for the crosstalk bound with coupling at every spacing that the extraction rules tabulate.
-
-The rules give coupling between neighbours on one layer only at the smallest distance of each table (Metal1: never);
-from the next distance on, a neighbour's part is filed in the ground column, which falls as the neighbour moves away.
-This script takes that part back out of ground and lists it as coupling, so that the bound (coupling counted twice on
-late arrivals and not at all on early ones) sees every neighbour up to the rules' last distance.
-
-Estimate, per um of run, for a neighbour at distance d on one side, in each table T of the wire's layer:
-    C11(d) = coupling_T(d) + ground_T(d)   the side's whole capacitance with the neighbour held at ground
-    floor_T = ground_T(first distance)      where the table splits coupling from ground there, else 0 (Metal1)
-    coupling <= C11(d) - floor_T
-since the ground part of a wire's capacitance only shrinks as a neighbour comes closer (the neighbour shields it), so
-it is at least its value with the neighbour at the smallest distance. The extraction already lists coupling_T(d); the
-added coupling is therefore ground_T(d) - floor_T, taken as the largest over the layer's tables (every context and
-width), so that the wire's own context can't give more. The added coupling is moved out of the net's ground: late,
-the net then carries its whole capacitance plus the bound's extra, early only the floor.
-
-Geometry: the DEF's routed wires (net_geometry.py); for each wire and each side, the nearest other shape at each
-point along it, up to the layer's last tabulated distance, is the neighbour there (nearer shapes shield further ones;
-the net's own wires and supply wires shield and add nothing). A pair's coupling is the larger of the two nets' views
-of it. In each net's section of the parasitics, the added coupling is spread over the net's nodes in proportion to
-their ground capacitance and tied to the heaviest node of the net's largest new neighbour; the timer's factor applies
-to every coupling capacitor alike, so the far node's name does not change the bound.
-
-Usage: coupling_bound.py --spef IN --def DEF --rules RULES --tech-lef LEF --out OUT [--pairs FILE] [--explain NET]
-                         [--shielded FILE] [--only FILE] [--estimate upper|lower]
-For experiments on what shields would gain: --shielded names nets (the last word of each line) taken as shielded on
-both sides, which get no added coupling, nor do their neighbours from them; --only keeps the added coupling of pairs
-with at least one of the named nets; --estimate lower takes the floor at each table's last distance instead.
-The output parasitics file is generated here, in the build folder only, and says so in its first comment line.
-"""
 import argparse
 import bisect
 import collections
@@ -43,10 +12,18 @@ SUPPLY = {"VDD", "VSS", "VDDARRAY", "vdd", "vss"}
 BIN = 10.0   # um, spatial bins along a wire
 
 
+USAGE = """Writes the parasitics of the extended crosstalk bound into the build folder: for each neighbour on the same
+layer up to the extraction rules' last distance, the ground that the rules file for it is moved into coupling.
+--shielded, --only and --estimate lower serve experiments only (runs/crosstalk-2.rst, "Where the miss comes from")."""
+
+
+# ESTIMATE
+# A side's whole capacitance is coupling(d) + ground(d). Its ground part only shrinks as a neighbour comes closer, so it
+# is at least the ground at the table's first distance, where the rules split coupling from ground (on Metal1, which
+# has no coupling, at least 0). The extraction lists coupling(d) already, so ground(d) less that floor is added, the
+# largest over the layer's tables since the wire's own context is not known. The lower estimate takes the floor at
+# the last distance instead.
 def extra_per_um(tables, estimate="upper"):
-    """Function of distance giving the added coupling per um (pF) for a layer, and the layer's reach. The lower
-    estimate, for comparison only, takes the floor at the table's last distance: the neighbour's coupling if it took
-    nothing from ground."""
     reach = max(table.rows[-1][0] for table in tables)
 
     def extra(distance):
@@ -71,7 +48,7 @@ def side_pieces(boxes, deck, supply_names):
         by_layer[box.layer].append(box)
     for layer, layer_boxes in by_layer.items():
         if layer not in deck:
-            continue
+            raise SystemExit(f"coupling bound: the rules have no table for {layer}")
         _, reach = extra_per_um(deck[layer])
         for horizontal in (True, False):
             # Along: x for horizontal wires. Every rectangle takes part as a neighbour; only wires longer than wide
@@ -155,6 +132,10 @@ def read_spef(path):
         k += 1
     if not sections:
         raise SystemExit(f"coupling bound: {path} holds no *D_NET")
+    # The rules' values are nominal pF; a corner's file scales them through its unit, which must therefore be in PF.
+    units = [line.split() for line in header if line.startswith("*C_UNIT")]
+    if len(units) != 1 or len(units[0]) != 3 or units[0][2].upper() != "PF":
+        raise SystemExit(f"coupling bound: {path} gives no capacitance unit in PF")
     return header, names, sections
 
 
@@ -163,7 +144,7 @@ def plain(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=USAGE)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--rules", required=True)
@@ -176,8 +157,11 @@ def main():
     parser.add_argument("--estimate", choices=("upper", "lower"), default="upper")
     args = parser.parse_args()
 
+    # INPUTS
     deck = rcx_deck.read_deck(args.rules)
     boxes, _ = net_geometry.read_wires(args.def_path, args.tech_lef)
+    if not any(not box.special for box in boxes):
+        raise SystemExit(f"coupling bound: {args.def_path} holds no routed signal wire")
     supply_names = {box.net for box in boxes if box.special} | SUPPLY
     explain_names = {plain(name) for name in args.explain}
     extras = {layer: extra_per_um(tables, args.estimate)[0] for layer, tables in deck.items()}

@@ -104,6 +104,10 @@ if {[flat_setting XTALK_SESSION ""] eq ""} {
             break
           }
           dict set row $analysis [lrange $result 6 end]
+          # A parasitics line that the timer could not place drops a capacitor with a warning only.
+          if {![catch {exec grep -m1 -i {^warning.*spef} $log} warning]} {
+            lappend problems "$level $mode $corner $analysis: $warning"
+          }
         }
         if {$row eq ""} {
           continue

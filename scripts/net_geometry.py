@@ -74,12 +74,11 @@ def _route_boxes(name, words, start, units, widths, special, boxes):
             continue
         if word == "+":
             return k
-        if word in ("TAPER", "VIRTUAL"):
-            k += 1 if word == "TAPER" else 0
-            if word == "VIRTUAL":
-                k += 5
-                last = None
+        if word == "TAPER":
+            k += 1
             continue
+        if word == "VIRTUAL":
+            raise SystemExit(f"net geometry: net {name} has a virtual segment, which this reader does not follow")
         if word == "TAPERRULE" or word == "MASK":
             k += 2
             continue
@@ -94,6 +93,8 @@ def _route_boxes(name, words, start, units, widths, special, boxes):
                 raise SystemExit(f"net geometry: net {name} goes on after a via, which this reader does not follow")
             end = words.index(")", k)
             values = words[k + 1:end]
+            if len(values) != 2:
+                raise SystemExit(f"net geometry: net {name} has a point with an extension, which this reader does not follow")
             x = last[0] if values[0] == "*" else int(values[0]) / units
             y = last[1] if values[1] == "*" else int(values[1]) / units
             point = (x, y)

@@ -10,6 +10,7 @@ layer's tables, of the ground column at the run's spacing less the ground column
 (less nothing where that first row has no coupling), times the run; shielding by nearer wires is not applied here.
 """
 import argparse
+import re
 import sys
 
 import net_geometry
@@ -35,46 +36,53 @@ def parallel_runs(boxes_a, boxes_b, reach):
 
 
 def spef_couplings(path, net_a, net_b):
-    """Coupling between the two nets as listed in net_a's section, net_a's ground and coupling, in pF."""
+    """Coupling between the two nets as listed in net_a's section, net_a's ground and coupling, in pF. A node is net
+    b's if it carries b's id or is one of the pins or ports in b's *CONN."""
+    with open(path) as spef:
+        lines = spef.read().split("\n")
     unit = None
     names = {}
-    section = None
-    current = None
-    pair = ground = coupling = 0.0
-    b_ids = {net_b}
-    with open(path) as spef:
-        for line in spef:
-            if line.startswith("*C_UNIT"):
-                value, scale = line.split()[1:3]
-                unit = float(value) * {"PF": 1.0, "FF": 1e-3}[scale.upper()]
-            elif line.startswith("*NAME_MAP"):
-                section = "map"
-            elif section == "map" and line.startswith("*") and len(line.split()) == 2 and line.split()[0][1:].isdigit():
-                key, name = line.split()
-                names[key] = name.replace("\\", "")
-                if names[key] == net_b:
-                    b_ids.add(key)
-            elif line.startswith("*D_NET"):
-                key = line.split()[1]
-                current = names.get(key, key).replace("\\", "")
-                section = None
-            elif line.startswith("*CAP"):
-                section = "cap"
-            elif line.startswith("*RES") or line.startswith("*END") or line.startswith("*CONN"):
-                section = None
-            elif section == "cap" and current == net_a and line.strip():
-                fields = line.split()
-                if len(fields) == 3:
-                    ground += float(fields[2])
-                elif len(fields) == 4:
-                    coupling += float(fields[3])
-                    other = fields[2].split(":")[0]
-                    if other in b_ids or fields[1].split(":")[0] in b_ids:
-                        pair += float(fields[3])
-                else:
-                    raise SystemExit(f"pair coupling: {path}: unparsed line {line.strip()!r}")
+    for line in lines:
+        if line.startswith("*C_UNIT"):
+            value, scale = line.split()[1:3]
+            unit = float(value) * {"PF": 1.0, "FF": 1e-3}[scale.upper()]
+        elif line.startswith("*D_NET"):
+            break
+        elif re.match(r"^\*\d+ \S+$", line):
+            key, name = line.split()
+            names[key] = name.replace("\\", "")
     if unit is None:
         raise SystemExit(f"pair coupling: {path} has no C_UNIT")
+    b_ids = {key for key, name in names.items() if name == net_b} | {net_b}
+    b_nodes = set()
+    current = None
+    section = None
+    sections = {}
+    for line in lines:
+        if line.startswith("*D_NET"):
+            key = line.split()[1]
+            current = names.get(key, key).replace("\\", "")
+            section = None
+        elif line.startswith("*CONN"):
+            section = "conn"
+        elif line.startswith("*CAP"):
+            section = "cap"
+        elif line.startswith("*RES") or line.startswith("*END"):
+            section = None
+        elif section == "conn" and current == net_b and line.startswith(("*I", "*P")):
+            b_nodes.add(line.split()[1])
+        elif section == "cap" and current == net_a and line.strip():
+            sections.setdefault("cap", []).append(line.split())
+    pair = ground = coupling = 0.0
+    for fields in sections.get("cap", []):
+        if len(fields) == 3:
+            ground += float(fields[2])
+        elif len(fields) == 4:
+            coupling += float(fields[3])
+            if any(node in b_nodes or node.split(":")[0] in b_ids for node in fields[1:3]):
+                pair += float(fields[3])
+        else:
+            raise SystemExit(f"pair coupling: {path}: unparsed line {' '.join(fields)!r}")
     return pair * unit, ground * unit, coupling * unit
 
 
