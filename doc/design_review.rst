@@ -318,3 +318,79 @@ the reviewer's identifiers.
        ``signoff/munia_chip_common.toml``, and each configuration keeps its own files, vars and frozen table. The
        release run reruns both with the record check against their earlier figures.
      - ``runs/release-1.3.rst``.
+
+Crosstalk bound at every tabulated spacing
+------------------------------------------
+
+The extended bound and the record of run crosstalk-2 were read after the runs by one reviewer with no part in their
+writing, with the scripts, the rules file, the run logs and trials of the extraction on small layouts. The reviewer
+confirmed the per-side bookkeeping of the rules on a two-wire layout and every figure of the ECO 2 tables; sixteen
+findings, of which these changed something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - CX-1
+     - must-fix
+     - The record gave sign-off's coupling as within 0.6% of the rules on every checked pair; it lies 0.65% below
+       the lowest context on one pair and 1.2% above it on another.
+     - Figures corrected in the record and the README.
+     - ``make extraction-correlation``
+   * - CX-2
+     - must-fix
+     - The record said the flat chip gives release 1.0's and ECO 1's slacks to 1 ps; only hold and the slow func
+       and bist rows agree.
+     - Sentence corrected.
+     - ``make own-crosstalk-bad``
+   * - CX-3
+     - must-fix
+     - Coupling to wires on the layers above and below stays ground, as the rules file it, so the bound is an upper
+       bound for side coupling on one layer only; the record called it an upper bound for the rules' physics.
+     - The record and the README say so and list it among what the bound leaves out. Not bounded.
+     - none
+   * - CX-4
+     - should-fix
+     - A DEF without signal wires, a layer without rules, a virtual segment or a point with an extension passed
+       the generator silently.
+     - Each stops it with a message.
+     - the generator on ECO 2's files
+   * - CX-5
+     - should-fix
+     - The generator did not read ``*C_UNIT``; a file in FF would have taken a thousandth of the added coupling.
+     - It stops unless the unit is PF.
+     - the generator on ECO 2's files
+   * - CX-6
+     - should-fix
+     - The hand check of pairs matched the other net by its id only, and missed couplings tied to its pins: the
+       flow's figures on two pairs were 3.36 and 4.16 fF, in truth 6.73 and 6.25 fF.
+     - Pins and ports of the other net's ``*CONN`` count; the record, README and tool notes now say that the flow's
+       figures are 11% and 31% above the rules there, not below.
+     - ``make extraction-correlation``
+   * - CX-7
+     - should-fix
+     - The failing case's release_nibble grep read the whole log, which also lists the extended endpoints.
+     - It reads the bound's own session log.
+     - ``make own-crosstalk-bad``
+   * - CX-8
+     - should-fix
+     - A parasitics line that the timer cannot place is only a warning.
+     - A SPEF warning in any session log fails the bound.
+     - the bound on ECO 2's layouts
+   * - CX-9
+     - should-fix
+     - The record named clock shares, an SRAM and the experiments' commands wrongly or not at all; the hand check's
+       tool shares the formula with the generator.
+     - Corrected and stated in the record.
+     - none
+
+Not changed: the largest table over-counts against the wire's own context (0.0588 against 0.0503 fF/um on Metal3 at
+0.64 um over the substrate); where the extraction lists less coupling at the smallest distance than the rules, the
+shortfall (0.67 pF over the core) is not added; the made-up case has no RECT or TAPER routes. The reviewer's
+suggestion, an extraction by a rules file derived so that coupling stands at every distance, would place the coupling
+by the wire's own context and along the net, and stands as the next step.

@@ -199,12 +199,13 @@ the corner is typical:
      - 28.2%
 
 The slow and fast files are the typical one with the capacitance unit moved by 1.12 and 0.88. The flow's extraction
-does not follow the rules: its couplings at the rules' smallest distance fall up to 31% short of the rules' tables,
-and its vias carry about a tenth of the LEF's resistance (``runs/crosstalk-2.rst``). An integrator who times the
-core flat with ``munia_core.v`` and the core's SPEF therefore sees 4% more capacitance and less resistance than the
-sign-off. A later release's core views come from the rules' extraction (``make eco2-rules-views``). On ECO 2's layout
-they would move the core's ``clk`` insertion delay by +0.144 ns at the slow corner, its hold constraints at the pins
-by up to +0.072 ns and ``irq``'s output transition at the largest load by up to +0.246 ns.
+does not follow the rules: it counts coupling where the rules file ground, up to 31% above the rules' tables on the
+pairs checked by hand, and its vias carry about a tenth of the LEF's resistance (``runs/crosstalk-2.rst``). An
+integrator who times the core flat with ``munia_core.v`` and the core's SPEF therefore sees 4% more capacitance and
+less resistance than the sign-off. A later release's core views come from the rules' extraction (``make
+eco2-rules-views``). On ECO 2's layout they would move the core's ``clk`` insertion delay by +0.144 ns at the slow
+corner, its hold constraints at the pins by up to +0.072 ns and ``irq``'s output transition at the largest load by up
+to +0.246 ns.
 
 The chip's sign-off times the core through its Liberty views. These are written with ``test_mode`` low, so in
 ``shift`` and ``capture`` the paths across the boundary rest on flat timing of both levels, which reads

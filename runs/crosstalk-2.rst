@@ -114,7 +114,7 @@ and 0.28 um, runs up to 0.3 um apart).
      - 572.4
      - 64.10 to 67.82
      - 63.69
-     - 65.93
+     - 66.39
    * - ``net1062`` / ``net4816``
      - 523.9
      - 58.74 to 62.15
@@ -124,15 +124,19 @@ and 0.28 um, runs up to 0.3 um apart).
      - 45.5
      - 4.85 to 5.12
      - 4.83
-     - 3.36
+     - 6.73
    * - ``net1062`` / ``_15687_``
      - 49.0
      - 5.31 to 5.61
      - 5.38
-     - 4.16
+     - 6.25
 
-Sign-off's figures lie within 0.6% of the rules' lowest context on every pair. The flow's are 31% and 22% low on
-two pairs. So sign-off's extraction is the one that follows the rules, and the flow's is not.
+Sign-off's figures lie between 0.65% below the rules' lowest context (``_13146_``) and 1.2% above it, inside the
+range of contexts (``_15687_``). The flow's lie inside the range on the two long pairs and 31% and 11% above its top
+on the two short ones, where it also counts runs further apart that the rules file as ground. So sign-off's
+extraction is the one that follows the rules, and the flow's is not. Each file's coupling between two nets counts
+every capacitor in the first net's section whose other node carries the second net's id or is one of the pins or
+ports in its ``*CONN``.
 
 What follows:
 
@@ -201,8 +205,10 @@ For a neighbour at distance d on one side, in one table of the wire's layer:
 We take the largest value over all the layer's tables, every context and width. The wire's own context then cannot
 give more. The added coupling is taken out of the net's ground. On late arrivals the net then carries its whole
 capacitance plus the added coupling once more. On early arrivals it carries only the floor. This is an upper bound
-for the rules' physics. The ground column less its value at the last distance would be a lower estimate, since it
-assumes that the neighbour takes nothing from ground. We used it only for comparison (below).
+for the rules' physics of side coupling on one layer, up to the rules' last distance. Coupling to wires on the layers
+above and below stays ground, as the rules file it (see "What the bound still leaves out"). The ground column less
+its value at the last distance would be a lower estimate, since it assumes that the neighbour takes nothing from
+ground. We used it only for comparison (below).
 
 ``scripts/coupling_bound.py`` does this on sign-off's parasitics and the layout's DEF, both levels, slow and fast.
 
@@ -230,15 +236,16 @@ Hand check on ``net1062`` after ECO 2
 
 ``make crosstalk-hand-check`` puts ``scripts/pair_coupling.py --added`` beside the script's pieces for the same
 neighbour. The former takes each parallel run from the DEF times the rules' ground at its spacing less the first
-row's, with no shielding. One value worked from the rules by hand: Metal5 at 0.64 um gives the most in the table
-"Metal 5 OVER 4 UNDER 6", where ground is 0.0762775 fF/um at 0.63 um and 0.0729333 at 0.735 um. That is 0.0759590
-at 0.64 um, less 0.0164520 at 0.21 um, which gives 0.0595 fF/um, the script's figure.
+row's, with no shielding. It shares the DEF and rules readers and the formula with the script, so it checks the runs
+and the shielding, not the formula. One value worked from the rules by hand checks the formula: Metal5 at 0.64 um
+gives the most in the table "Metal 5 OVER 4 UNDER 6", where ground is 0.0762775 fF/um at 0.63 um and 0.0729333 at
+0.735 um. That is 0.0759590 at 0.64 um, less 0.0164520 at 0.21 um, which gives 0.0595 fF/um, the script's figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Neighbour
-     - Runs at 0.42 um and beyond
+     - Longest runs
      - By hand, fF
      - Script, fF
      - Difference
@@ -361,7 +368,9 @@ ECO 2 (release 1.3):
      - -0.108
      - -2.697
 
-Release 1.0 and ECO 1, core (the flat chip gives the same slacks to 1 ps):
+Release 1.0 and ECO 1, core. The flat chip gives the same hold slacks and the same func and bist slacks at the
+slow corner to 1 ps. Its setup slacks at the fast corner and in shift and capture differ, as in the ECO 2 table,
+and pass.
 
 .. list-table::
    :header-rows: 1
@@ -442,21 +451,26 @@ it moved away still count at 0.64 um. ECO 2's worst extended setup endpoints are
 
 On the worst path the clock reaches the launching register 2.196 ns after the edge on the late side. It reaches the
 SRAM 1.298 ns after it on the early side, and the common part gives back only 0.156 ns. The worst hold endpoints are
-SRAM inputs of ``u_coef2``, ``u_coef1``, ``u_hist``, ``u_pmet`` and ``u_pdec`` (``B_DIN``, ``A_ADDR``,
+SRAM inputs of ``u_coef2``, ``u_coef1``, ``u_hist`` and ``u_pdec`` (``B_DIN``, ``A_ADDR``,
 ``BIST_ADDR``). They fail at -0.450 ns slow and -0.250 ns fast, where the early data comes on a net that carries
 only its floor and the SRAM's clock comes late.
 
 ``build/eco2/own/crosstalk/nets_core_extended.txt`` lists the clock nets and the worst paths' nets on the extended
 parasitics. Its neighbour names show where the added coupling is tied, not the pairs. The pairs stand in
-``extended/core/<corner>.pairs``. The clock trunks carry the most, from 74.8% coupling on ``clknet_7_15_0_clk`` to
-88.5% on ``clknet_0_afe_clk``. Among the data nets the coefficient access bus ``u_engine.u_coef_access.data_q`` and
-SRAM read data reach 80 to 86%.
+``extended/core/<corner>.pairs``. The clock nets with the most coupling are trunks, ``clknet_7_15_0_clk`` with
+0.120 pF (74.8% of its capacitance) and ``clknet_1_0_0_clk`` with 0.112 pF (53.3%). The largest shares are 92.2% on a
+ruled trunk (``clknet_4_3__f_clk``) and 89.5% on a leaf. Among the data nets the coefficient access bus
+``u_engine.u_coef_access.data_q`` and SRAM read data reach 80 to 86%.
 
 Where the miss comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core, func, ECO 2. The estimate was changed for these runs only, with the script's ``--only``, ``--shielded`` and
-``--estimate`` options.
+``--estimate lower`` options on sign-off's ECO 2 parasitics and DEF. Each file was then timed by
+``scripts/crosstalk_bound.tcl`` as one session (``XTALK_SESSION=core,func,CORNER,extended`` with
+``XTALK_EXT_CORE_SPEF_DIR`` at the file's folder). The clock nets are the 782 ``clock`` lines of the bound's
+``.nets`` file, and the worst paths' nets are the ``path`` lines of the clock-shielded run's. The logs were kept in a
+scratch folder of the build, not by a make target.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +523,13 @@ start, and leave hold margin at the SRAM inputs for the bound.
 What the bound still leaves out
 -------------------------------
 
-- Neighbours beyond the rules' last distance, and on other layers (the rules' diagonal tables are not read).
+- Neighbours beyond the rules' last distance.
+- Coupling to wires on the layers above and below. The rules file it as ground (their diagonal tables are zero on
+  Metal2 to Metal5), and so does the bound. Between Metal2 and Metal4 a Metal3 side at 2.52 um has 0.077 fF/um of
+  ground against 0.039 over the substrate, so this part is not small. The bound is therefore an upper bound for side
+  coupling on one layer only.
+- Where the extraction lists less coupling at the smallest distance than the rules give, the shortfall is not added:
+  0.67 pF over the core's 78,013 pairs closer than 0.42 um, mostly short Metal2 pin patches.
 - Cell-internal metal and pins, which the DEF does not hold.
 - Glitches on quiet nets, a neighbour whose edge is much faster than the victim's (which can couple more than
   twice), slew and capacitance limits under the bound, and the typical corner.
