@@ -350,7 +350,7 @@ coupling-bound-test:
 	  --input-spef $(COUPLING_FILES)/case.spef --output-spef $(COUPLING_DIR)/case.spef
 
 # A coupling value given as a triplet, which the generator does not read, a path that goes on past a via onto the
-# via's other layer, and a hand figure raised by 10% must each fail with their own message.
+# via's other layer, a file in FF and a hand figure raised by 10% must each fail with their own message.
 coupling-bound-bad: coupling-bound-test
 	@if $(call coupling_bound_run,unparsed_cap,$(COUPLING_FILES)/unparsed_cap.spef,$(COUPLING_FILES)/case.def); then \
 	  echo "coupling-bound-bad: the unparsed *CAP line passed"; exit 1; fi
@@ -362,6 +362,12 @@ coupling-bound-bad: coupling-bound-test
 	@tail -n 1 $(COUPLING_DIR)/after_via.log
 	@grep -q '^net geometry: net a goes on after a via' $(COUPLING_DIR)/after_via.log \
 	  || { echo "coupling-bound-bad: the path past a via did not stop the generator"; exit 1; }
+	@sed 's/^\*C_UNIT 1 PF/*C_UNIT 1 FF/' $(COUPLING_FILES)/case.spef > $(COUPLING_FILES)/unit_ff.spef
+	@if $(call coupling_bound_run,unit_ff,$(COUPLING_FILES)/unit_ff.spef,$(COUPLING_FILES)/case.def); then \
+	  echo "coupling-bound-bad: the unit in FF passed"; exit 1; fi
+	@tail -n 1 $(COUPLING_DIR)/unit_ff.log
+	@grep -q '^coupling bound: .*gives no capacitance unit in PF' $(COUPLING_DIR)/unit_ff.log \
+	  || { echo "coupling-bound-bad: the unit in FF did not stop the generator"; exit 1; }
 	@awk '$$1 == "pair" && $$2 == "a" && $$3 == "b" { $$4 *= 1.1 } 1' $(COUPLING_CASE)/expected.txt > $(COUPLING_DIR)/expected_off.txt
 	@if python3 $(COUPLING_CASE)/compare.py --expected $(COUPLING_DIR)/expected_off.txt --pairs $(COUPLING_DIR)/case.pairs \
 	  --input-spef $(COUPLING_FILES)/case.spef --output-spef $(COUPLING_DIR)/case.spef > $(COUPLING_DIR)/compare_off.log 2>&1; then \
@@ -369,7 +375,7 @@ coupling-bound-bad: coupling-bound-test
 	@grep -m1 '^FAIL' $(COUPLING_DIR)/compare_off.log || true
 	@grep -q '^FAIL coupling bound case: pair a b ' $(COUPLING_DIR)/compare_off.log \
 	  || { echo "coupling-bound-bad: the figure 10% off did not fail on the pair a b"; exit 1; }
-	@echo "coupling-bound-bad: the unparsed line, the path past a via and the figure 10% off fail as they must"
+	@echo "coupling-bound-bad: the unparsed line, the path past a via, the unit in FF and the figure 10% off fail as they must"
 
 # CLOCK SLEW
 # N/A while no SDC sets set_max_transition -clock_path; with such a limit, the flat sessions' slews are judged.

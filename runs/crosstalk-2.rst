@@ -271,7 +271,7 @@ estimate adds 81.9 fF at larger distances.
 
 A made-up layout of four nets and a VSS stripe (``make coupling-bound-test``, in ``make ci``) has its figures worked
 by hand from the rules, with shielding, a clamp and two layers. The generator matches them within 0.5%.
-``make coupling-bound-bad`` makes an unparsed coupling line, a path that goes on past a via, and a hand figure 10%
+``make coupling-bound-bad`` makes an unparsed coupling line, a path that goes on past a via, a file in FF and a hand figure 10%
 off each fail with their own message.
 
 Results
@@ -554,4 +554,4 @@ Report lines
 ``make coupling-bound-test coupling-bound-bad``::
 
     PASS coupling bound case: 4 pairs and 4 nets within 0.5% of the hand figures, D_NET totals kept where the ground covers the added coupling (3 nets)
-    coupling-bound-bad: the unparsed line, the path past a via and the figure 10% off fail as they must
+    coupling-bound-bad: the unparsed line, the path past a via, the unit in FF and the figure 10% off fail as they must
