@@ -270,9 +270,9 @@ all, ECO 2's reroute took ``net1062``'s coupling at the smallest distance from 1
 estimate adds 81.9 fF at larger distances.
 
 A made-up layout of four nets and a VSS stripe (``make coupling-bound-test``, in ``make ci``) has its figures worked
-by hand from the rules, with shielding, a clamp and two layers. The generator matches them within 0.5%.
-``make coupling-bound-bad`` makes an unparsed coupling line, a path that goes on past a via, a file in FF and a hand figure 10%
-off each fail with their own message.
+by hand from the rules, with shielding, a clamp and two layers. The generator matches them within 0.5%. ``make
+coupling-bound-bad`` makes an unparsed coupling line, a path that goes on past a via, a file in FF and a hand figure
+10% off each fail with their own message.
 
 Results
 -------
