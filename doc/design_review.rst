@@ -392,5 +392,6 @@ findings, of which these changed something.
 Not changed: the largest table over-counts against the wire's own context (0.0588 against 0.0503 fF/um on Metal3 at
 0.64 um over the substrate); where the extraction lists less coupling at the smallest distance than the rules, the
 shortfall (0.67 pF over the core) is not added; the made-up case has no RECT or TAPER routes. The reviewer's
-suggestion, an extraction by a rules file derived so that coupling stands at every distance, would place the coupling
-by the wire's own context and along the net, and stands as the next step.
+suggestion, an extraction by a rules file derived so that coupling stands at every distance, places the coupling by
+the wire's own context and along the net; tried as ``make crosstalk-derived-rules``, it still misses by 0.411 ns
+setup and 0.261 ns hold on ECO 2's core (``runs/crosstalk-2.rst``).

@@ -56,3 +56,27 @@ crosstalk-hand-check:
 	    END { printf "script sum for %s: %.4f fF\n\n", net, sum }' $(HAND_CHECK_LOG); \
 	done > $(EXTRACTION_DIR)/hand_check.txt 2>&1 || { cat $(EXTRACTION_DIR)/hand_check.txt; exit 1; }
 	@cat $(EXTRACTION_DIR)/hand_check.txt
+
+# COUPLING BY THE WIRE'S OWN CONTEXT
+# For comparison with the extended bound: the rules with the ground beyond each table's first row moved into coupling
+# (scripts/derived_rules.py), ECO 2's core extracted by them in OpenROAD, and the bound (coupling x2 late, x0 early)
+# on the core in func at the slow and fast corners. Not a check of the design (runs/crosstalk-2.rst).
+DERIVED_DIR := $(EXTRACTION_DIR)/derived
+
+.PHONY: crosstalk-derived-rules
+crosstalk-derived-rules:
+	@mkdir -p $(DERIVED_DIR)
+	python3 scripts/derived_rules.py $(XTALK_RULES) $(DERIVED_DIR)/derived.rules
+	EXT_SOURCE=def EXT_CORNER=1 EXT_DEF=$(SIGNOFF_OUT)/munia_core_eco2/layout/final.def EXT_RULES=$(DERIVED_DIR)/derived.rules \
+	  EXT_SPEF=$(DERIVED_DIR)/nominal.spef openroad -threads $(PNR_THREADS) -exit scripts/extraction_variant.tcl \
+	  > $(DERIVED_DIR)/extract.log 2>&1 || { tail -n 5 $(DERIVED_DIR)/extract.log; exit 1; }
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(DERIVED_DIR)/nominal.spef > $(DERIVED_DIR)/slow_1p08V_125C.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(DERIVED_DIR)/nominal.spef > $(DERIVED_DIR)/fast_1p32V_m40C.spef
+	python3 scripts/spef_split.py $(DERIVED_DIR)/nominal.spef $(SIGNOFF_OUT)/munia_core_eco2/parasitics/typ_1p20V_25C.spef
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  XTALK_SESSION=core,func,$$corner,bound XTALK_LOG_DIR=$(DERIVED_DIR) \
+	    XTALK_CORE_NETLIST=$(SIGNOFF_OUT)/munia_core_eco2/layout/final.v XTALK_CORE_SPEF_DIR=$(DERIVED_DIR) \
+	    XTALK_EXT_CORE_SPEF_DIR=$(DERIVED_DIR) XTALK_EXT_CHIP_SPEF_DIR=$(DERIVED_DIR) \
+	    sta -no_init -exit scripts/crosstalk_bound.tcl > $(DERIVED_DIR)/$$corner.log 2>&1 || exit 1; \
+	  grep '^xtalk result' $(DERIVED_DIR)/$$corner.log || { echo "crosstalk-derived-rules: no result for $$corner"; exit 1; }; \
+	done

@@ -499,10 +499,20 @@ scratch folder of the build, not by a make target.
      - +0.223
      - +0.122
      - -0.028
+   * - every net, by the wire's own context (``make crosstalk-derived-rules``)
+     - -0.411
+     - -0.261
+     - -0.198
 
 - Clock nets alone cost the hold. Data nets alone cost the setup at the SRAM write ports, and together they add up.
 - Shielding the nets of the worst paths moves the hold miss to other SRAM write-data pins (``u_pmet`` ``B_DIN``).
   There the SRAM's hold time grows as the faster early data sharpens its slew (1.005 ns at ``B_DIN[31]``).
+- The last row takes the largest table away. ``scripts/derived_rules.py`` writes the rules with the same move of
+  ground into coupling in every table, and a row past the last that keeps the old ground where a side has no
+  neighbour. OpenROAD's extractor then places the coupling by each wire's own context and along the net. On ECO 2's
+  core that gives 145.50 pF of coupling of 232.36 pF, against 166.5 pF of coupling by the script, and the bound
+  still misses by 0.411 ns setup and 0.261 ns hold. So the over-count of the largest table does not decide the
+  verdict.
 - Under the lower estimate ECO 2 misses only by 28 ps of hold on four SRAM pins, while ECO 1 still fails setup by
   0.403 ns on ``release_nibble``. So the real coupling beyond the smallest distance decides the verdict, and the
   rules file it as ground. A rules set that tabulates coupling at every distance would narrow the bound.

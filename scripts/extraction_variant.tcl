@@ -4,6 +4,7 @@
 #   EXT_CORNER  1: a process corner is defined (model 0) before extraction
 #   EXT_CUTS    1: each cut layer's resistance is set again from the technology LEF
 #   EXT_ARGS    further options of extract_parasitics
+#   EXT_RULES   another rules file than the platform's
 # Writes EXT_SPEF, nominal capacitance (1 PF), and prints the database's layer resistances and capacitances.
 source flow/settings.tcl
 set source [expr {[info exists ::env(EXT_SOURCE)] ? $::env(EXT_SOURCE) : "odb"}]
@@ -37,6 +38,9 @@ if {[info exists ::env(EXT_CORNER)] && $::env(EXT_CORNER)} {
   define_process_corner -ext_model_index 0 X
 }
 set args [expr {[info exists ::env(EXT_ARGS)] ? $::env(EXT_ARGS) : ""}]
+if {[info exists ::env(EXT_RULES)]} {
+  set rcx_rules $::env(EXT_RULES)
+}
 puts "EXTRACT -ext_model_file $rcx_rules $args"
 extract_parasitics -ext_model_file $rcx_rules {*}$args
 write_spef $::env(EXT_SPEF)
