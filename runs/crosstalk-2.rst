@@ -530,6 +530,23 @@ stays the release. ``signoff/pending`` holds ``eco2_own_crosstalk`` with the fig
 with the release bars now fails on it. A next revision would build the clock tree with shields or spacing from the
 start, and leave hold margin at the SRAM inputs for the bound.
 
+The whole sign-off from a clean checkout
+----------------------------------------
+
+A clean checkout of commit 56b970e, with an empty ``HOME``, ran ``make -j3 signoff`` without the release bars (the
+bars need an empty ``signoff/pending``), then ``make handoff`` and the failing cases of the own checks:
+
+- ``make signoff`` took 7,375 s and ended with exit 2, on the ECO 2 layouts' crosstalk miss alone.
+- SIGNOFF PASS for ``munia_core`` (30 checks), ``munia_chip``, ``munia_core_eco``, ``munia_chip_eco``,
+  ``munia_core_eco2`` and ``munia_chip_eco2`` (31 each).
+- Every own check passed on the three layouts but the extended bound on ECO 2's. Clock figures, timing reports and
+  the unchanged-database check still ran after that miss.
+- ``make own-crosstalk-bad`` passed: release 1.0's and ECO 1's layouts fail the bound and the extended bound on
+  ``release_nibble``.
+- ``signoff/pending`` held the one row ``eco2_own_crosstalk``, with the figures above.
+- ``make handoff`` gave PASS for 40 files in 3 s, and the failing cases (``make own-checks-bad eco-own-checks-bad
+  eco2-own-checks-bad``) ended with exit 0 in 413 s.
+
 What the bound still leaves out
 -------------------------------
 
