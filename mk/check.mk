@@ -351,23 +351,21 @@ coupling-bound-test:
 
 # A coupling value given as a triplet, which the generator does not read, a path that goes on past a via onto the
 # via's other layer, a file in FF and a hand figure raised by 10% must each fail with their own message.
+# $(call coupling_bad_case,NAME,SPEF,DEF,WHAT,MESSAGE)
+define coupling_bad_case
+if $(call coupling_bound_run,$(1),$(2),$(3)); then echo "coupling-bound-bad: $(4) passed"; exit 1; fi; \
+tail -n 1 $(COUPLING_DIR)/$(1).log; \
+grep -q $(5) $(COUPLING_DIR)/$(1).log || { echo "coupling-bound-bad: $(4) did not stop the generator"; exit 1; }
+endef
+
 coupling-bound-bad: coupling-bound-test
-	@if $(call coupling_bound_run,unparsed_cap,$(COUPLING_FILES)/unparsed_cap.spef,$(COUPLING_FILES)/case.def); then \
-	  echo "coupling-bound-bad: the unparsed *CAP line passed"; exit 1; fi
-	@tail -n 1 $(COUPLING_DIR)/unparsed_cap.log
-	@grep -q "^coupling bound: .*unparsed line '5 \*1:2 \*3:1 0.001:0.0011:0.0012'" $(COUPLING_DIR)/unparsed_cap.log \
-	  || { echo "coupling-bound-bad: the unparsed *CAP line did not stop the generator"; exit 1; }
-	@if $(call coupling_bound_run,after_via,$(COUPLING_FILES)/case.spef,$(COUPLING_FILES)/after_via.def); then \
-	  echo "coupling-bound-bad: the path past a via passed"; exit 1; fi
-	@tail -n 1 $(COUPLING_DIR)/after_via.log
-	@grep -q '^net geometry: net a goes on after a via' $(COUPLING_DIR)/after_via.log \
-	  || { echo "coupling-bound-bad: the path past a via did not stop the generator"; exit 1; }
+	@$(call coupling_bad_case,unparsed_cap,$(COUPLING_FILES)/unparsed_cap.spef,$(COUPLING_FILES)/case.def,the unparsed *CAP line,\
+	  "^coupling bound: .*unparsed line '5 \*1:2 \*3:1 0.001:0.0011:0.0012'")
+	@$(call coupling_bad_case,after_via,$(COUPLING_FILES)/case.spef,$(COUPLING_FILES)/after_via.def,the path past a via,\
+	  '^net geometry: net a goes on after a via')
 	@sed 's/^\*C_UNIT 1 PF/*C_UNIT 1 FF/' $(COUPLING_FILES)/case.spef > $(COUPLING_FILES)/unit_ff.spef
-	@if $(call coupling_bound_run,unit_ff,$(COUPLING_FILES)/unit_ff.spef,$(COUPLING_FILES)/case.def); then \
-	  echo "coupling-bound-bad: the unit in FF passed"; exit 1; fi
-	@tail -n 1 $(COUPLING_DIR)/unit_ff.log
-	@grep -q '^coupling bound: .*gives no capacitance unit in PF' $(COUPLING_DIR)/unit_ff.log \
-	  || { echo "coupling-bound-bad: the unit in FF did not stop the generator"; exit 1; }
+	@$(call coupling_bad_case,unit_ff,$(COUPLING_FILES)/unit_ff.spef,$(COUPLING_FILES)/case.def,the unit in FF,\
+	  '^coupling bound: .*gives no capacitance unit in PF')
 	@awk '$$1 == "pair" && $$2 == "a" && $$3 == "b" { $$4 *= 1.1 } 1' $(COUPLING_CASE)/expected.txt > $(COUPLING_DIR)/expected_off.txt
 	@if python3 $(COUPLING_CASE)/compare.py --expected $(COUPLING_DIR)/expected_off.txt --pairs $(COUPLING_DIR)/case.pairs \
 	  --input-spef $(COUPLING_FILES)/case.spef --output-spef $(COUPLING_DIR)/case.spef > $(COUPLING_DIR)/compare_off.log 2>&1; then \
