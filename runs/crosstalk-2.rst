@@ -568,6 +568,9 @@ What the bound still leaves out
 Report lines
 ------------
 
+The extended bound's table and worst endpoints on ECO 2's layouts from the clean run stand in
+``runs/crosstalk_bound_eco2.txt``.
+
 ``make own-crosstalk`` on ECO 2's layouts::
 
     FAIL crosstalk bound: bound: met; extended: 20 misses, worst setup -0.680 ns (TNS -14.635, core func slow_1p08V_125C), hold -0.450 ns (TNS -21.747, core func slow_1p08V_125C)
