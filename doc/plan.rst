@@ -864,3 +864,180 @@ valid in that cycle. The erasure detector raises ``out_valid`` 7 cycles after ``
 shows its oldest nibble on ``ofifo_data[4p+3:4p]`` while ``ofifo_empty[p]`` is low, and ``ofifo_pop[p]`` high for one
 cycle removes it, the next nibble showing from the next cycle. ``released[p]`` is high from the pair's first release
 after the engine reset, and ``release_pulse[p]`` and ``ofifo_overflow[p]`` are one-cycle pulses.
+
+Implementation 2
+----------------
+
+Implementation 2 lays out release 1.3's function again so that the core passes our crosstalk bound with coupling at
+every spacing that the extraction rules tabulate. The RTL is release 1.0's with ECO 1's patch, synthesized by the
+same script and constraints as ECO 1's netlist. Up to placement the stages are release 1.0's scripts with release
+1.0's settings, so the outline (2,269.44 x 1,081.08 um), rows, macros, pins and grid are unchanged; the floorplan stage
+fails if the die differs. From the clock tree on, the implementation has stages and settings of its own
+(``flow/impl2/``). The chip places the new core in release 1.0's ring.
+
+Run crosstalk-2 found three causes on ECO 2's core, which the plan takes in turn:
+
+- the clock nets' coupling at every spacing spreads the late launch clock from the early capture clock, by up to
+  0.9 ns between a launching register and an SRAM, of which the common path gave back 0.156 ns;
+- the data nets' coupling slows the coefficient memories' write data (``u_coef3``, ``u_coef2`` ``B_DIN``);
+- at SRAM inputs the early data carries only its floor, and the SRAM's hold time (about 1.0 ns at ``B_DIN`` at the
+  slow corner) rises as that data's slew sharpens.
+
+Under the bound a neighbour at the rules' last distance (2.52 um on Metal2 to Metal5) still adds 0.046 to
+0.053 fF/um, against 0.059 fF/um at 0.64 um. Spacing therefore gains at most a fifth of a clock wire's coupling,
+while a supply wire as the nearest shape on each side removes it. Every clock net is shielded. Data nets get no
+shield, since the worst paths' nets alone number in the hundreds, and their paths are repaired on the bound's own
+parasitics.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.0: clusters of eight sinks, a skew bound of 0.1 ns, and each SRAM's clock pins
+taken off the tree for the build and hung on a buffer of their own two levels above the leaves of the SRAM's read-side
+capture registers. So each SRAM leaves the tree at the net that feeds those registers' leaves, and runs slightly ahead
+of them, which the read path needs (see "SRAM read path"). Its write-side launch registers are the engine's
+registers on other leaves, and they share the tree with the SRAM down to the level where the two branches part.
+
+With shields the spread on the parts that launch and capture do not share comes from the 5% derate and the coupling
+of the clock wire that is left unshielded. In ECO 2 the clock nets carried 7.10 pF of added coupling at the slow
+corner on about 203 mm of wire sides, so 0.035 fF for each um of side. Shields that cover 89% of the sides leave
+about a ninth of it, and the common path no longer has to give back the rest. The tree is therefore kept as it is,
+and its figures (skew, insertion delay, each SRAM's lead) are measured and kept inside the own checks' limits.
+
+Every net of the clock network as the timer sees it gets the rule ``CLOCK_SHIELD`` after the tree is built: the tree's
+nets, the SRAMs' own nets, the test clock muxes' trees and the forwarded ``dd_clk`` (747 nets in the first trial).
+
+Shields
+~~~~~~~
+
+The rule's spacing keeps the first track beside a clock wire free on each signal layer, and on the horizontal layers
+it also keeps other nets' vias off the second track, whose pads would come within the minimum spacing (0.21 um) of a
+shield on the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - First track's wire
+     - First track's via pad
+     - Second track's via pad, wire
+     - Rule's spacing
+     - Shield to clock wire
+   * - Metal2, Metal4 (vertical)
+     - 0.48 um
+     - 0.28 um
+     - 0.235 um
+     - 0.715, 0.76 um
+     - 0.44 um
+     - 0.28 um
+   * - Metal3, Metal5 (horizontal)
+     - 0.42 um
+     - 0.22 um
+     - 0.175 um
+     - 0.595, 0.64 um
+     - 0.60 um
+     - 0.22 um
+
+Distances are from the clock wire's edge, wires 0.20 um wide, single-cut via pads 0.29 um across.
+
+After detailed routing a script of ours (``scripts/clock_shields.py``) draws a 0.20 um wire of the supply grid on the
+first track on each side of every clock wire on Metal3, Metal4 and Metal5, stopping short of any other shape by the
+layer's spacing (0.24 um beside wide shapes). Pieces shorter than the least area allows (0.72 um) are left out. Each
+piece is tied to a Metal1 rail, ground where it can be, else supply:
+
+- on Metal4 by a stack of single-cut vias where it crosses a rail, under the shield or up to three tracks beside it
+  with a Metal3 stub along the rail;
+- on Metal3 and Metal5 by a Metal4 stub from the shield to one of the two nearest rails, and the same stack there;
+- where neither fits, by one via to a tied shield that crosses it on the layer above or below.
+
+The stacks use the vias whose upper pad is stretched to the least area, so that no Metal2 wire is drawn. A piece that
+can't be tied is left out. Metal2 gets no shield, because a special wire on Metal2 over a cell whose pins lie on
+Metal1 fails the placement check (sign-off's too). The clock nets are therefore kept to Metal3 to Metal5 but for their
+ways into pins, which leaves 1 mm of clock wire sides on Metal2 in the first trial.
+
+Tracks and metal
+~~~~~~~~~~~~~~~~
+
+Capacity is counted as tracks over the core less the macros, which block Metal1 to Metal4. Figures in mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - ECO 2 signal wire (clock)
+     - First trial signal wire (clock)
+     - First trial shields and ties
+   * - Metal2
+     - 3,366
+     - 371.1 (22.2)
+     - 354.4 (3.2)
+     - none
+   * - Metal3
+     - 3,847
+     - 572.5 (23.4)
+     - 547.4 (25.9)
+     - 45.6
+   * - Metal4
+     - 3,366
+     - 274.1 (24.6)
+     - 281.4 (41.2)
+     - 102.8
+   * - Metal5
+     - 5,733
+     - 472.4 (31.2)
+     - 449.0 (38.0)
+     - 75.7
+
+The shields and their ties take 224 mm, and the rule keeps about as many track lengths free beside the clock wires.
+Together with the wires they stay under 20% of each layer's tracks, against the global router's limits of 35%
+(Metal2), 50% (Metal3) and 85% (Metal4, Metal5) of them. Metal4 carries the most, since the clock nets leave Metal2
+for it and the stubs of the ties run on it.
+
+Write data and SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient memories' write data come from the LMS update, which starts at the history memory's capture
+registers (``u_engine.u_hist.rd_data``). These registers stay at ``u_hist``'s output pins, where the read path needs
+them, and ``u_hist`` sits beside ``u_coef3`` in row B. In ECO 2 the worst write path ended on a 0.099 pF net driven by
+a ``buf_1`` and a hold delay cell in front of ``B_DIN[11]``. No placement constraint is added. The repair after
+routing reads the bound's parasitics, so it sizes and buffers such nets for coupling counted twice on late arrivals,
+and pads the SRAM inputs for hold with the early data at its floor. If the write data still limit after the repair,
+the next step is to pull the LMS update's last stage towards the coefficient memories with a region, and the record
+says so.
+
+Extraction and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Parasitics
+   * - floorplan to detailed route
+     - estimates from placement or global routes, as in release 1.0
+   * - after detailed routing (shields and fill, each repair round, final)
+     - OpenROAD's extractor on the stage's DEF by the platform's rules, each corner's capacitance scaled as the
+       flow's own files are; this is sign-off's extraction
+   * - each repair round
+     - the bound's parasitics made from that extraction by ``scripts/coupling_bound.py``, read for late timing with
+       coupling twice and for early timing with none
+   * - final reports and timing views
+     - the rules' extraction of the final layout, and the bound's parasitics for the bound's report
+
+The router's timer reads the bound's files with the same factors as our check: on one trial layout it gave -1.0965 ns
+setup, -0.4372 ns hold at the slow corner and -0.177 ns hold at the fast one, where the check's timer gave -1.097,
+-0.438 and -0.175 ns.
+
+Each repair round reads the stage before it, takes the shields out, repairs setup with a margin of 0.10 ns and hold
+with 0.05 ns on the bound's parasitics, leaves the clock tree's cells and nets untouched, routes the changed nets
+under their rules, draws the shields again on the new routes and fills again. Three rounds are planned:
+
+- the operation modes' constraints, with the interface delay cells of release 1.0's eco stage;
+- the same again on the first round's routes, whose new buffers had only estimated wires;
+- the test modes' constraints, since in shift and capture the clock muxes move the framer, AFE and SPI registers
+  onto ``clk``, which the operation modes do not time.
+
+The margins are small because the last round's own parasitics are only a little different from those it read: the
+routes of its few changed nets and the shields drawn again.
