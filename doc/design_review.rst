@@ -395,3 +395,81 @@ shortfall (0.67 pF over the core) is not added; the made-up case has no RECT or 
 suggestion, an extraction by a rules file derived so that coupling stands at every distance, places the coupling by
 the wire's own context and along the net; tried as ``make crosstalk-derived-rules``, it still misses by 0.411 ns
 setup and 0.261 ns hold on ECO 2's core (``runs/crosstalk-2.rst``).
+
+Implementation 2
+----------------
+
+The plan of implementation 2 (``doc/plan.rst``, "Implementation 2") was read before its stages were committed by one
+reviewer with no part in it, with the requirements, run crosstalk-2 and the stages' scripts, on a copy of a trial
+layout. The reviewer worked a clock trunk and a leaf net under the bound, the worst write-data and hold paths of
+crosstalk-2, and the routing capacity through the plan. On that trial the shields sat at the derived spacing and were
+tied, the trunk ``clknet_3_0_0_clk`` had 97.5% of its Metal4 and 99.98% of its Metal5 sides shielded, and the bound
+added 0.65 pF to the whole clock network against 7.10 pF in ECO 2. The rows keep the reviewer's identifiers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - IR-1
+     - must fix
+     - The ties shorted 971 nets to the supply: 1,885 shorts, 938 Metal4 least-area and 789 spacing violations at
+       the stacks on the rails, because the script left every tie shape on the shield's own layer unchecked and a
+       stack moved off the shield's track still climbed to Metal4. No stage stopped on them.
+     - Every tie shape is checked but the pads that lie inside the shield itself; a moved stack ends at Metal3. The
+       shield stage, each repair round and the final stage stop on any violation of the router's check.
+     - run impl-2-02 (no violation at any stage); the kit's DRC and LVS in the core's sign-off
+   * - IR-2
+     - should fix
+     - The shields double the clock wires' capacitance (11.08 to 25.23 pF), which the tree builder does not see:
+       setup skew on ``clk`` rose from 0.54 to 1.04 ns and ``u_coef3``'s clock came 0.226 ns after its capture
+       registers, through a ``buf_1`` driving 0.078 pF at 0.50 ns slew.
+     - Each SRAM's buffer hangs three levels above its capture registers' leaves, and the driver of the net that it
+       hangs on is sized up to the buffer's cell where it is weaker. The stage that times the final layout fails if
+       any SRAM's clock comes after its capture registers. Giving the tree builder the shielded capacitance was
+       tried and has no effect there (run impl-2-01).
+     - ``make impl2-timing`` (seen to fail on ``u_coef3`` twice in run impl-2-01); run impl-2-02
+   * - IR-3
+     - must fix
+     - On the trial the worst write-data and hold paths of crosstalk-2 passed because ``u_coef3``'s clock moved
+       0.989 ns later, not by the repair; the data path in front of ``B_DIN[11]`` was unchanged.
+     - With every SRAM leading its capture registers (IR-2) the repair rounds meet the bound on their own; the record
+       gives both paths on the final layout.
+     - run impl-2-02
+   * - IR-4
+     - should fix
+     - The repair margins did not survive the last route (+0.001 ns of hold at the fast corner), and the plan named
+       margins and rounds that the files did not have.
+     - Margins of 0.15 ns setup and 0.10 ns hold; four rounds, the last for hold alone so that it adds only delay;
+       the timing stage fails on any negative slack on the rules' extraction or under the bound. The plan follows
+       the files.
+     - ``make impl2-timing``; run impl-2-02
+   * - IR-5
+     - note
+     - The capacity figures are core-wide. In row B's gap Metal2 runs at 91% of the router's limit (87% in ECO 2) and
+       Metal4 at 62%, of which the shields and the rule take 10.8%; three gcells at the gap's south mouth went 3
+       tracks over the adjusted capacity, against one in release 1.0.
+     - The plan gives the gap's figures.
+     - the global route's overflow report of each run
+   * - IR-6
+     - note
+     - The kit's DRC and LVS had not been run on a layout with shields. One Metal3 shield runs 0.32 um from row A's
+       pin face for 24 um.
+     - The core's and the chip's sign-off run both decks on the GDS.
+     - sign-off of ``munia_core_v2`` and ``munia_chip_v2``
+   * - IR-7
+     - note
+     - With the same layer's neighbours shielded, coupling to the layers above and below is the clock wires' main
+       remaining coupling, and the bound files it as ground.
+     - Listed among what the bound leaves out.
+     - none
+   * - IR-8
+     - note
+     - Repeatability of the stages at eight threads and the bound at the chip level were not shown.
+     - The clean release run rebuilds the layout and is compared with the working build; the bound runs at both
+       levels in the own checks.
+     - the release run

@@ -893,16 +893,28 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The tree is built as in release 1.0: clusters of eight sinks, a skew bound of 0.1 ns, and each SRAM's clock pins
-taken off the tree for the build and hung on a buffer of their own two levels above the leaves of the SRAM's read-side
-capture registers. So each SRAM leaves the tree at the net that feeds those registers' leaves, and runs slightly ahead
-of them, which the read path needs (see "SRAM read path"). Its write-side launch registers are the engine's
-registers on other leaves, and they share the tree with the SRAM down to the level where the two branches part.
+taken off the tree for the build and hung on a buffer of their own above the leaves of the SRAM's read-side capture
+registers. So each SRAM leaves the tree at the net that feeds those registers' leaves, and runs ahead of them, which
+the read path needs (see "SRAM read path"). Its write-side launch registers are the engine's registers on other
+leaves, and they share the tree with the SRAM down to the level where the two branches part.
+
+The shields about double a clock wire's capacitance (0.109 to 0.232 fF/um in the rules' extraction of a trial),
+which the tree builder does not see: it takes neither the platform's clock wire values nor a changed value for them.
+Two changes keep each SRAM ahead of its capture registers:
+
+- The SRAM's buffer hangs three levels above the leaves, not two. At two, ``u_coef3``'s clock came 0.23 ns after its
+  capture registers at the slow corner.
+- The tree builder sized the driver of the net that the SRAM's buffer hangs on for the leaves alone. Where that
+  driver is weaker than the SRAM's buffer (``buf_8``), it takes that size: one ``buf_1`` drove 0.077 pF of shielded
+  wire to ``u_coef3``'s buffer at 0.49 ns slew.
+
+The stage that times the final layout fails if any SRAM's clock comes after the mean of its capture registers at
+either corner.
 
 With shields the spread on the parts that launch and capture do not share comes from the 5% derate and the coupling
 of the clock wire that is left unshielded. In ECO 2 the clock nets carried 7.10 pF of added coupling at the slow
 corner on about 203 mm of wire sides, so 0.035 fF for each um of side. Shields that cover 89% of the sides leave
-about a ninth of it, and the common path no longer has to give back the rest. The tree is therefore kept as it is,
-and its figures (skew, insertion delay, each SRAM's lead) are measured and kept inside the own checks' limits.
+about a ninth of it (0.65 pF on a trial), and the common path no longer has to give back the rest.
 
 Every net of the clock network as the timer sees it gets the rule ``CLOCK_SHIELD`` after the tree is built: the tree's
 nets, the SRAMs' own nets, the test clock muxes' trees and the forwarded ``dd_clk`` (747 nets in the first trial).
@@ -946,13 +958,15 @@ first track on each side of every clock wire on Metal3, Metal4 and Metal5, stopp
 layer's spacing (0.24 um beside wide shapes). Pieces shorter than the least area allows (0.72 um) are left out. Each
 piece is tied to a Metal1 rail, ground where it can be, else supply:
 
-- on Metal4 by a stack of single-cut vias where it crosses a rail, under the shield or up to three tracks beside it
-  with a Metal3 stub along the rail;
+- on Metal4 by a stack of single-cut vias where it crosses a rail, under the shield, or up to three tracks beside it
+  with a Metal3 stub along the rail from a stack that ends on Metal3;
 - on Metal3 and Metal5 by a Metal4 stub from the shield to one of the two nearest rails, and the same stack there;
 - where neither fits, by one via to a tied shield that crosses it on the layer above or below.
 
-The stacks use the vias whose upper pad is stretched to the least area, so that no Metal2 wire is drawn. A piece that
-can't be tied is left out. Metal2 gets no shield, because a special wire on Metal2 over a cell whose pins lie on
+The stacks use the vias whose upper pad is stretched to the least area, so that no Metal2 wire is drawn. Every shape
+of a tie keeps the layer's spacing to all other shapes but for the pads that lie inside the shield itself. A piece
+that can't be tied is left out. The stage that draws the shields, each repair round and the final stage stop on any
+violation of the router's check. Metal2 gets no shield, because a special wire on Metal2 over a cell whose pins lie on
 Metal1 fails the placement check (sign-off's too). The clock nets are therefore kept to Metal3 to Metal5 but for their
 ways into pins, which leaves 1 mm of clock wire sides on Metal2 in the first trial.
 
@@ -991,9 +1005,12 @@ Capacity is counted as tracks over the core less the macros, which block Metal1 
      - 75.7
 
 The shields and their ties take 224 mm, and the rule keeps about as many track lengths free beside the clock wires.
-Together with the wires they stay under 20% of each layer's tracks, against the global router's limits of 35%
-(Metal2), 50% (Metal3) and 85% (Metal4, Metal5) of them. Metal4 carries the most, since the clock nets leave Metal2
-for it and the stubs of the ties run on it.
+Together with the wires they stay under 20% of each layer's tracks over the core, against the global router's limits
+of 35% (Metal2), 50% (Metal3) and 85% (Metal4, Metal5) of them. Metal4 carries the most, since the clock nets leave
+Metal2 for it and the stubs of the ties run on it. The tight place is row B's crossing gap: there Metal2 runs at 91%
+of the router's limit (87% in ECO 2) and Metal4 at 62%, of which the shields and the rule take 10.8% of the tracks,
+and three gcells at the gap's south mouth go 3 tracks over the adjusted capacity (one in release 1.0). The global
+route's overflow report of each run shows them.
 
 Write data and SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1030,14 +1047,19 @@ The router's timer reads the bound's files with the same factors as our check: o
 setup, -0.4372 ns hold at the slow corner and -0.177 ns hold at the fast one, where the check's timer gave -1.097,
 -0.438 and -0.175 ns.
 
-Each repair round reads the stage before it, takes the shields out, repairs setup with a margin of 0.10 ns and hold
-with 0.05 ns on the bound's parasitics, leaves the clock tree's cells and nets untouched, routes the changed nets
-under their rules, draws the shields again on the new routes and fills again. Three rounds are planned:
+Each repair round reads the stage before it, takes the shields out, repairs setup with a margin of 0.15 ns and hold
+with 0.10 ns on the bound's parasitics, leaves the clock tree's cells and nets untouched, routes the changed nets
+under their rules, draws the shields again on the new routes and fills again. A round's own parasitics differ from
+those it read by the routes of the nets that it changed, which it timed on estimates, and by the shields drawn again.
+In the trials the slack fell by up to 0.05 ns of setup and 0.09 ns of hold from a round's aim to the next round's
+reading, hence the margins. Four rounds:
 
 - the operation modes' constraints, with the interface delay cells of release 1.0's eco stage;
-- the same again on the first round's routes, whose new buffers had only estimated wires;
 - the test modes' constraints, since in shift and capture the clock muxes move the framer, AFE and SPI registers
-  onto ``clk``, which the operation modes do not time.
+  onto ``clk``, which the operation modes do not time;
+- the operation modes again, on the first round's routes, whose new buffers had only estimated wires;
+- the operation modes for hold alone. Estimates count the coupling that the bound takes off early arrivals, so a new
+  net looks slower than it is for hold; this round only adds delay.
 
-The margins are small because the last round's own parasitics are only a little different from those it read: the
-routes of its few changed nets and the shields drawn again.
+The stage that times the final layout fails on any negative slack at either corner, on the rules' extraction or under
+the bound.
