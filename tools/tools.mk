@@ -10,6 +10,7 @@ CHIP_SYNTH_RUN     = $(SYNTH) $(CHIP_SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
 PNR       := laypnr
 PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl
+PNR_CLOCK_HOOKS := tools/pnr_clock_hooks.tcl
 
 # SIMULATION
 SIM           := poppy
