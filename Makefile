@@ -23,6 +23,7 @@ include mk/handoff.mk
 include mk/eco_checks.mk
 include mk/extraction.mk
 include mk/rules_views.mk
+include mk/impl2.mk
 
 .PHONY: all test signoff clean
 all: place
