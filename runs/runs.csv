@@ -58,3 +58,12 @@ crosstalk-2,munia_core,release 1.0's layout (pnr-11) with sign-off's parasitics,
 crosstalk-2,munia_core,ECO 1's layout (eco-1) with sign-off's parasitics,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.89,-16.40,-0.41,,,,,2258.9 x 1066.0,53.3,1282930,,
 crosstalk-2,munia_core,ECO 2's layout (crosstalk-1) with sign-off's parasitics,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.68,-14.64,-0.45,,,,,2258.9 x 1066.0,53.3,1282930,,
 crosstalk-2,munia_chip,release 1.0's chip database with the ECO 2 core (as crosstalk-1),scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.68,-14.64,-0.45,,,,,2349.6 x 1179.4,88.6,2453681,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial B, flow/impl2 before its first commit",crosstalk bound extended (flow),-0.280,-1.168,-0.060,,,,not checked,2258.9 x 1066.0,,,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial D, flow/impl2 before its first commit",crosstalk bound extended (check),0.101,0.00,0.034,,,,not checked,2258.9 x 1066.0,,,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial E, flow/impl2 before its first commit",crosstalk bound extended (flow),0.052,0.00,0.001,,,,not checked,2258.9 x 1066.0,,,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial F, flow/impl2 before its first commit",crosstalk bound extended (flow),0.122,0.00,-0.030,,,,not checked,2258.9 x 1066.0,,,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial G, flow/impl2 before its first commit",crosstalk bound extended (check),0.107,0.00,0.130,,,,3593 router violations,2258.9 x 1066.0,53.3,1280461,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial H, flow/impl2 before its first commit",crosstalk bound extended (flow),0.100,0.00,0.129,,,,0,2258.9 x 1066.0,,,,
+impl-2-01,munia_core,ECO 1's synthesis,"trial K, flow/impl2 before its first commit",crosstalk bound extended (flow),0.051,0.00,0.108,,,,0,2258.9 x 1066.0,,,,
+impl-2-02,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,final (rules' extraction),0.762,0.00,0.142,,,,0,2258.9 x 1066.0,53.2,1280831,,
+impl-2-02,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,crosstalk bound extended (check),0.105,0.00,0.102,,,,0,2258.9 x 1066.0,53.2,1280831,,
