@@ -61,7 +61,7 @@ $(IMPL2_PNR_DIR)/10_route.odb: flow/detail_route.tcl $(IMPL2_PNR_DIR)/9_antenna.
 # scaled as the flow's own are (flow/extract_rules.tcl), and the bound's parasitics made from it by
 # scripts/coupling_bound.py, as the crosstalk check makes them from sign-off's. Each repair round reads the bound's
 # parasitics of the stage before it.
-IMPL2_LAST    ?= 15_repair
+IMPL2_LAST    ?= 17_repair
 IMPL2_SHIELDS := flow/impl2/shields.tcl scripts/clock_shields.py scripts/def_reader.py
 IMPL2_REPAIR  := flow/impl2/repair.tcl flow/impl2/port_delays.tcl $(IMPL2_SHIELDS) flow/load_corners.tcl flow/stage_reports.tcl
 
@@ -92,7 +92,7 @@ $(IMPL2_PNR_DIR)/bound/$(1)_%.spef: scripts/coupling_bound.py scripts/net_geomet
 	  --out $$(abspath $$@) > $$(abspath $$(@D))/logs/$(1)_$$*.log 2>&1 \
 	  || { rm -f $$(abspath $$@); tail -n 20 $$(abspath $$(@D))/logs/$(1)_$$*.log; exit 1; }
 endef
-$(foreach stage,11_shields 12_repair 13_repair 14_repair 15_repair final,$(eval $(call impl2_parasitics,$(stage))))
+$(foreach stage,11_shields 12_repair 13_repair 14_repair 15_repair 16_repair 17_repair final,$(eval $(call impl2_parasitics,$(stage))))
 
 # $(call impl2_repair,IN,OUT,PORTS,MODE,SETUP): a repair round on IN's bound parasitics under the constraints' mode
 # MODE; PORTS=1 adds the interface delay cells, SETUP=0 repairs hold alone. The flow's mode holds every path of
@@ -109,7 +109,9 @@ endef
 $(eval $(call impl2_repair,11_shields,12_repair,1,flow,1))
 $(eval $(call impl2_repair,12_repair,13_repair,0,shift,1))
 $(eval $(call impl2_repair,13_repair,14_repair,0,flow,1))
-$(eval $(call impl2_repair,14_repair,15_repair,0,flow,0))
+$(eval $(call impl2_repair,14_repair,15_repair,0,flow,1))
+$(eval $(call impl2_repair,15_repair,16_repair,0,flow,1))
+$(eval $(call impl2_repair,16_repair,17_repair,0,flow,0))
 
 # FINAL
 $(IMPL2_PNR_DIR)/final.odb: private IMPL2_STAGE_ENV = IMPL2_FINAL_IN=$(IMPL2_LAST)

@@ -14,3 +14,20 @@ foreach stage {1 2} {
   insert_buffer -net [$port_net getName] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name rst_n_hold$stage \
     -net_name rst_n_held$stage
 }
+
+# BUFFERS AT THE OUTPUTS
+# Every output port is driven by a buffer, as sign-off asks. Where the layout left a register or a gate driving one
+# (dd_data[0] by its flop, with a scan input on the same net), a buffer goes in after the driver.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[\[\]]} [$bterm getName] _ stem
+  insert_buffer -net [$port_net getName] -buffer_cell sg13g2_buf_2 -buffer_name ${stem}port -net_name ${stem}driven
+  puts "repair: output [$bterm getName] was driven by [[$driver getInst] getName], now by ${stem}port"
+}

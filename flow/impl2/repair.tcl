@@ -9,6 +9,7 @@ set stage_in $::env(IMPL2_REPAIR_IN)
 set stage_out $::env(IMPL2_REPAIR_OUT)
 read_db $results/$stage_in.odb
 set ::clock_tree_built 1
+
 source flow/load_corners.tcl
 source flow/stage_reports.tcl
 
@@ -24,6 +25,44 @@ foreach corner $repair_corners {
     $results/bound/${stage_in}_$corner.spef
 }
 stage_reports ${stage_out}_before
+
+# CLOCK DRIVERS
+# The shields about double a clock wire's load, which the tree builder did not see. A tree cell whose sinks see a
+# slower edge than clock_slew_target at the slow corner takes the next size of its kind, up to the largest, so that
+# the clock slew stays within sign-off's limit at the typical corner (about 1.7 times faster). The wrappers' kit
+# cells, which the constraints name, keep theirs; an earlier round's hold on the tree is lifted for the resize.
+set clock_sizes {1 2 4 8 16}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set resized 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $clock_shield_rule} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(sg13g2_(buf|inv))_(\d+)$} [[[$driver getInst] getMaster] getName] -> kind - size]} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
+    set cell [$driver getInst]
+    if {$slew > $clock_slew_target && $next ne "" && ![regexp {(^|[./])u_cell$} [$cell getName]]} {
+      puts [format "repair: %s %s_%s to %s_%s, %.3f ns at its sinks" [$cell getName] $kind $size $kind $next $slew]
+      $cell setDoNotTouch 0
+      replace_cell [$cell getName] ${kind}_$next
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
 
 # THE CLOCK TREE STAYS
 # Its nets keep their routes and rule, so that their shields can be drawn again beside the same wires.
@@ -72,7 +111,7 @@ if {$::env(IMPL2_REPAIR_SETUP) eq "1"} {
 if {$::env(IMPL2_REPAIR_PORTS) eq "1"} {
   source flow/impl2/port_delays.tcl
 }
-repair_timing -hold -hold_margin $bound_hold_margin
+repair_timing -hold -hold_margin [expr {$::env(IMPL2_REPAIR_SETUP) eq "1" ? $bound_hold_margin : $bound_last_hold_margin}]
 detailed_placement
 check_placement
 

@@ -29,12 +29,14 @@ if {[info exists ::env(IMPL2_CLOCK_HOOKS)] && $::env(IMPL2_CLOCK_HOOKS) ne ""} {
 
 # REPAIR ON THE BOUND
 # The crosstalk bound's factors on coupling (late, early) and the slack that the repair after routing aims for on the
-# bound's parasitics. The shields drawn after that repair's route cover a little less than those that the repair read
-# (pins and vias move), hence the margins.
+# bound's parasitics. A round times the nets that it changes on estimates, which know no coupling, and the next
+# round's extraction read 0.2 ns less setup and up to 0.09 ns less hold than the round aimed for; hence the margins.
 set bound_late_factor 2.0
 set bound_early_factor 0.0
-set bound_setup_margin 0.15
+set bound_setup_margin 0.35
 set bound_hold_margin 0.10
+set bound_last_hold_margin 0.05     ;# the round for hold alone, whose delay cells land on write paths short of setup
+set clock_slew_target 0.22          ;# ns at the slow corner, for sign-off's 0.15 ns at the typical one
 
 # TRIALS OF IMPLEMENTATION 2
 # A file named by IMPL2_TRIAL may change any of these for one run; the run's record says which.
