@@ -46,6 +46,43 @@ def read_tech(path):
     return limits, cut_between
 
 
+# The technology's own vias, as the special wiring may name them (the clock shields' ties): each a single cut, with a
+# metal plate on either side.
+def read_tech_vias(path):
+    vias = {}
+    kinds = {}
+    name = None
+    layer = None
+    rects = {}
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0].upper()
+            if name is None:
+                if head == "LAYER" and len(words) > 1:
+                    layer = words[1]
+                elif head == "TYPE" and layer:
+                    kinds[layer] = words[1].rstrip(";")
+                elif head == "VIA" and len(words) > 1:
+                    name = words[1]
+                    rects = {}
+                continue
+            if head == "LAYER":
+                layer = words[1].rstrip(";")
+            elif head == "RECT":
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                rects[layer] = ((x1 - x0) / 2, (y1 - y0) / 2)
+            elif head == "END" and len(words) > 1 and words[1] == name:
+                cuts = [layer for layer in rects if kinds.get(layer) == "CUT"]
+                metals = [layer for layer in rects if kinds.get(layer) == "ROUTING"]
+                if len(cuts) == 1 and len(metals) == 2:
+                    vias[name] = (cuts[0], 1, [(metal, *rects[metal]) for metal in metals])
+                name = None
+    return vias
+
+
 # SUPPLY SHAPES
 class Shapes:
     def __init__(self):
@@ -111,9 +148,9 @@ def read_via_cuts(words, units):
     return words[1], layers.group(2), rows * cols, plates
 
 
-def read_special_nets(path, nets, shapes):
+def read_special_nets(path, nets, shapes, tech_vias):
     units = 1000
-    via_cuts = {}
+    via_cuts = dict(tech_vias)
     section = None
     with open(path) as handle:
         for words in statements(handle):
@@ -319,7 +356,7 @@ def main():
     limits, cut_between = read_tech(args.tech_lef)
     nets = [os.path.basename(path).split(".current.csv")[0] for path in currents]
     grid = Shapes()
-    read_special_nets(args.def_file, set(nets), grid)
+    read_special_nets(args.def_file, set(nets), grid, read_tech_vias(args.tech_lef))
     pins = Shapes()
     lefs = [CELL_LEF, PAD_LEF, BOND_PAD_LEF] + [f"{SRAM_REF}/lef/{name}.lef" for name in MACROS] + args.lef
     masters = read_supply_pins(lefs, SUPPLY_PINS)
