@@ -24,6 +24,7 @@ include mk/eco_checks.mk
 include mk/extraction.mk
 include mk/rules_views.mk
 include mk/impl2.mk
+include mk/impl2_signoff.mk
 
 .PHONY: all test signoff clean
 all: place

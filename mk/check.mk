@@ -20,31 +20,35 @@ ci-function: chip-views eco-src
 ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad own-antenna-bad decap-figures-bad \
         coupling-bound-test coupling-bound-bad
 
-ci-layout: place pnr-ci
+# Release 1.0's core and implementation 2's, each through placement.
+ci-layout: place pnr-ci impl2-place impl2-pnr-ci
 
-ci-equiv: place
+ci-equiv: place impl2-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v EQUIV_DIR=$(BUILD)/core/equiv_place
+	$(MAKE) impl2-equiv
 
-ci-early: place chip-views chip-early
+ci-early: place chip-views chip-early impl2-early
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
 
 # FULL SIGN-OFF
 # Every layout from a clean checkout to GDS first: both levels of release 1.0, then ECO 1 on release 1.0's core and
-# its chip, then ECO 2 on ECO 1's core and its chip. Then release 1.0's runs (the core's before the chip's, then the
-# project's own checks), ECO 1's (signoff-eco) and ECO 2's (signoff-eco2), which share no file and go side by side
-# under make -j. Last, the crosstalk bound must fail on the two layouts whose metal ECO 2 mends; it runs even when a
-# sign-off run or an own check has failed, and that failure then decides.
+# its chip, then ECO 2 on ECO 1's core and its chip, then implementation 2's core and its chip. Then release 1.0's
+# runs (the core's before the chip's, then the project's own checks), ECO 1's (signoff-eco), ECO 2's (signoff-eco2)
+# and implementation 2's (signoff-impl2), which share no file and go side by side under make -j. Last, the crosstalk
+# bound's failing cases on the three older layouts; they run even when a sign-off run or an own check has failed, and
+# that failure then decides.
 # SIGNOFF_FLAGS=--release gives every level the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-layouts signoff-release
 signoff:
 	$(MAKE) signoff-layouts
-	$(MAKE) -k signoff-release signoff-eco signoff-eco2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) -k signoff-release signoff-eco signoff-eco2 signoff-impl2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; \
+	  echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-crosstalk-bad
 	@exit $$(cat $(BUILD)/signoff.status)
 
 signoff-layouts: $(PNR_DIR)/final.gds $(VIEW_FILES) $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib \
-    $(CHIP_SYNTH_NETLIST) eco-layouts eco2-layouts
+    $(CHIP_SYNTH_NETLIST) eco-layouts eco2-layouts impl2-layouts
 
 signoff-release:
 	$(MAKE) signoff-core SIGNOFF_CORE_FLAGS="$(SIGNOFF_FLAGS)"
@@ -310,7 +314,8 @@ own-crosstalk:
 	@$(call own_record,own_crosstalk,$(OWN_DIR)/crosstalk/bound.log,$$(tail -n 1 $(OWN_DIR)/crosstalk/bound.log | sed 's/^FAIL [^:]*: //')$$(grep -q '^FAIL crosstalk bound: bound: met; extended: ' $(OWN_DIR)/crosstalk/bound.log && echo '; cause: coupling at spacings beyond the smallest distance of the extraction rules, which file it as ground, on clock and data nets (runs/crosstalk-2.rst)'))
 
 # Release 1.0's and ECO 1's layouts, whose metal the crosstalk ECO mends, must fail the bound on the traceback's
-# release_nibble paths.
+# release_nibble paths. ECO 2's layouts meet the bound but must miss the extended bound on the core, and on nothing
+# else, which implementation 2's shields mend.
 define crosstalk_bad
 $(call crosstalk_run,$(OWN_DIR)/crosstalk_bad/$(1),$(2),$(3))
 tail -n 1 $(OWN_DIR)/crosstalk_bad/$(1)/bound.log
@@ -321,10 +326,21 @@ grep -q '^MISS core func slow_1p08V_125C bound setup -' $(OWN_DIR)/crosstalk_bad
   || { echo "own-crosstalk-bad: the $(1) layout did not fail the bound and the extended bound on release_nibble"; exit 1; }
 endef
 
+define crosstalk_extended_bad
+$(call crosstalk_run,$(OWN_DIR)/crosstalk_bad/$(1),$(2),$(3))
+tail -n 1 $(OWN_DIR)/crosstalk_bad/$(1)/bound.log
+grep -q '^MISS core func slow_1p08V_125C extended setup -' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
+  && ! grep -q '^MISS .* bound ' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
+  && grep -q '^FAIL crosstalk bound: bound: met; extended: ' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log \
+  && test "$$(grep -c '^FAIL' $(OWN_DIR)/crosstalk_bad/$(1)/bound.log)" = 1 \
+  || { echo "own-crosstalk-bad: the $(1) layout did not meet the bound and miss the extended bound alone"; exit 1; }
+endef
+
 own-crosstalk-bad:
 	@$(call crosstalk_bad,release,$(SIGNOFF_OUT)/munia_core,$(SIGNOFF_OUT)/munia_chip)
 	@$(call crosstalk_bad,eco1,$(SIGNOFF_OUT)/munia_core_eco,$(SIGNOFF_OUT)/munia_chip_eco)
-	@echo "own-crosstalk-bad: release 1.0's and ECO 1's layouts fail the bound as they must"
+	@$(call crosstalk_extended_bad,eco2,$(SIGNOFF_OUT)/munia_core_eco2,$(SIGNOFF_OUT)/munia_chip_eco2)
+	@echo "own-crosstalk-bad: release 1.0's and ECO 1's layouts fail the bound, and ECO 2's the extended bound, as they must"
 
 # EXTENDED COUPLING CASE
 # Four nets on Metal3 and Metal2 beside a VSS stripe, written by the case's make_case.py into the build folder, whose

@@ -98,8 +98,9 @@ eco2-unchanged-bad: $(ECO2_PNR_DIR)/final.odb $(ECO2_CHIP_DIR)/final.def
 	  || { echo "eco2-unchanged-bad: the check did not fail on the resized cell"; exit 1; }
 
 # OWN CHECKS ON THE ECO 2 LAYOUTS
-# Every own check of the releases, and the crosstalk bound, on the ECO 2 core and the chip around it. A miss stands in
-# the pending list under the check's key with eco2_ in front.
+# Every own check of the releases on the ECO 2 core and the chip around it. A miss stands in the pending list under
+# the check's key with eco2_ in front. The crosstalk bound is not among them: ECO 2's layouts must miss its extended
+# case, which own-crosstalk-bad shows, and implementation 2 mends.
 ECO2_CORE_SIGNOFF := $(SIGNOFF_OUT)/munia_core_eco2
 ECO2_CHIP_SIGNOFF := $(SIGNOFF_OUT)/munia_chip_eco2
 ECO2_OWN_SETTINGS  = OWN_DIR=$(ECO2_DIR)/own OWN_KEY_PREFIX=eco2_ GATE_BENCH_DIR=$(ECO_SRC)/tb/gate \
@@ -112,10 +113,8 @@ ECO2_OWN_SETTINGS  = OWN_DIR=$(ECO2_DIR)/own OWN_KEY_PREFIX=eco2_ GATE_BENCH_DIR
 .PHONY: eco2-own-checks
 eco2-own-checks: $(ECO_SRC)/.patched
 	$(MAKE) own-checks $(ECO2_OWN_SETTINGS)
-	$(MAKE) own-crosstalk $(ECO2_OWN_SETTINGS); echo $$? > $(ECO2_DIR)/own_crosstalk.status
 	$(MAKE) clock-figures $(ECO2_OWN_SETTINGS)
 	$(MAKE) timing-reports $(ECO2_OWN_SETTINGS)
-	@exit $$(cat $(ECO2_DIR)/own_crosstalk.status)
 
 # SIGN-OFF OF ECO 2
 # The core's run comes before the chip's, which reads its report; the own checks follow the chip's run even when it
