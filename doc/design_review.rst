@@ -444,10 +444,10 @@ added 0.65 pF to the whole clock network against 7.10 pF in ECO 2. The rows keep
      - should fix
      - The repair margins did not survive the last route (+0.001 ns of hold at the fast corner), and the plan named
        margins and rounds that the files did not have.
-     - Margins of 0.15 ns setup and 0.10 ns hold; four rounds, the last for hold alone so that it adds only delay;
-       the timing stage fails on any negative slack on the rules' extraction or under the bound. The plan follows
-       the files.
-     - ``make impl2-timing``; run impl-2-02
+     - Margins set from the drift measured in the trials (0.35 ns setup, 0.10 ns hold, 0.05 ns in the last round);
+       five rounds, the last for hold alone so that it adds only delay; the timing stage fails on any negative slack
+       on the rules' extraction or under the bound. The plan follows the files.
+     - ``make impl2-timing`` (seen to fail at -0.038 and -0.008 ns setup in run impl-2-03); run impl-2-03
    * - IR-5
      - note
      - The capacity figures are core-wide. In row B's gap Metal2 runs at 91% of the router's limit (87% in ECO 2) and

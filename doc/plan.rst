@@ -1047,19 +1047,25 @@ The router's timer reads the bound's files with the same factors as our check: o
 setup, -0.4372 ns hold at the slow corner and -0.177 ns hold at the fast one, where the check's timer gave -1.097,
 -0.438 and -0.175 ns.
 
-Each repair round reads the stage before it, takes the shields out, repairs setup with a margin of 0.15 ns and hold
-with 0.10 ns on the bound's parasitics, leaves the clock tree's cells and nets untouched, routes the changed nets
-under their rules, draws the shields again on the new routes and fills again. A round's own parasitics differ from
-those it read by the routes of the nets that it changed, which it timed on estimates, and by the shields drawn again.
-In the trials the slack fell by up to 0.05 ns of setup and 0.09 ns of hold from a round's aim to the next round's
-reading, hence the margins. Four rounds:
+Each repair round reads the stage before it, takes the shields out, repairs setup with a margin of 0.35 ns and hold
+with 0.10 ns on the bound's parasitics, leaves the clock tree's nets untouched, routes the changed nets under their
+rules, draws the shields again on the new routes and fills again. A round times the nets that it changes on
+estimates, which know no coupling, and in the trials the next round's extraction read about 0.2 to 0.3 ns less setup
+and up to 0.09 ns less hold than the round had aimed for; hence the margins. Giving the estimates the bound's
+factors through the layers' capacitance changed nothing in the repair's choices (run impl-2-03). Five rounds:
 
-- the operation modes' constraints, with the interface delay cells of release 1.0's eco stage;
+- the operation modes' constraints, with the interface delay cells of release 1.0's eco stage and a buffer at every
+  output port that a register or a gate drives;
 - the test modes' constraints, since in shift and capture the clock muxes move the framer, AFE and SPI registers
   onto ``clk``, which the operation modes do not time;
-- the operation modes again, on the first round's routes, whose new buffers had only estimated wires;
-- the operation modes for hold alone. Estimates count the coupling that the bound takes off early arrivals, so a new
-  net looks slower than it is for hold; this round only adds delay.
+- the operation modes twice more, on the routes of the rounds before, whose new cells had only estimated wires;
+- the operation modes for hold alone, with a margin of 0.05 ns. Its delay cells land on the coefficient memories'
+  write paths, which are also the closest to setup, and with 0.10 ns they took 0.14 ns of setup there.
+
+Before each round repairs, the clock tree's buffers and inverters whose sinks see an edge slower than 0.22 ns at the
+slow corner take the next size of their kind. Sign-off limits the clock slew to 0.15 ns at the typical corner, about
+1.7 times faster, and the shields had left seven register clock pins at 0.288 ns there. The wrappers' kit cells,
+which the constraints name, keep their size.
 
 The stage that times the final layout fails on any negative slack at either corner, on the rules' extraction or under
 the bound.

@@ -89,3 +89,18 @@ munia_core_eco2,setup_slack_ns,0.813662
 munia_core_eco2,synth_cells,22881
 munia_core_eco2,timed_endpoints,48659
 munia_core_eco2,wire_length_um,1.63268e+06
+munia_core_v2,bench_cycles_per_pair_symbol,24
+munia_core_v2,cell_area_um2,495199
+munia_core_v2,core_area_um2,2.40788e+06
+munia_core_v2,die_area_um2,2.45345e+06
+munia_core_v2,excepted_endpoints,1800
+munia_core_v2,exceptions,15
+munia_core_v2,hold_slack_ns,0.116156
+munia_core_v2,max_delays_ns,21.426
+munia_core_v2,multicycles,6
+munia_core_v2,period_ns,7.142
+munia_core_v2,power_mw,63.9879
+munia_core_v2,setup_slack_ns,0.699935
+munia_core_v2,synth_cells,22881
+munia_core_v2,timed_endpoints,48659
+munia_core_v2,wire_length_um,1.59742e+06
