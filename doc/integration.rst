@@ -96,6 +96,37 @@ a non-default rule and five nets of one decoder path are rerouted at twice the s
    * - ``reports/crosstalk.log``
      - new: the crosstalk bound on the released layouts, per level, mode and corner
 
+Implementation 2 lays release 1.3's function out again inside the core partition, with shielded clock nets
+(``doc/plan.rst``, "Implementation 2"). It is to be release 2.0 once a clean run signs it off; ``make handoff``
+collects its views. Against release 1.3's views (runs impl-2-03 and crosstalk-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Implementation 2
+   * - software, pinout, outline, supplies, clocks, modes, constraints, chip database and netlist
+     - unchanged
+   * - ``core/munia_core.lef``
+     - outline, pins, layers and obstructions unchanged; the antenna areas of 42 of the 45 pins follow the new
+       wiring (gate area of ``clk`` 0.7254 to 1.9344 um2, of ``fr_clk`` 0.2262 to 0.9672 um2; ``make
+       impl2-unchanged`` compares the rest)
+   * - ``core/munia_core.v``
+     - new netlist of the same function (30,218 placed cells, 4,125 registers); scan chains of 947, 948, 947 and 947
+       flops, which end on other registers, so ``scan_out[1]`` to ``scan_out[3]`` are launched by other clocks than
+       in release 1.3 (six arcs of the Liberty views change their clock)
+   * - ``core/munia_core_{slow,typ,fast}.lib``
+     - the same 114 arcs; clock insertion at the slow corner from ``clk`` 2.10 to 2.76 ns (1.58 to 2.19 in release
+       1.3), from ``afe_clk`` 1.62 to 2.25 ns (1.21 to 1.96); pin constraints move by up to 1.4 ns at the slow corner
+       on the framer and scan inputs. The chip's hold at ``afe_frame`` misses by 0.020 ns at the typical and fast
+       corners on these views (+0.013 ns flat), which is open
+   * - ``core/munia_core_{slow,typ,fast}.spef`` and the Liberty timed on them
+     - from the rules' extraction (OpenROAD's OpenRCX), as sign-off's: 182.52 pF ground and 64.58 pF coupling
+       (26.1%) at the typical corner, against the flow's own 124.55 and 117.92 pF (48.6%) in release 1.3
+   * - ``core/munia_core.gds``, ``chip/munia_chip.gds``
+     - new core layout; about 225 mm of shield and tie metal on Metal3 to Metal5 beside the clock wires
+
 We hand over the views of both levels, the pad-order table and the reports below. Figures in these notes come from
 runs pnr-11 and chip-05 unless a row names another run.
 

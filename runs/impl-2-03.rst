@@ -210,3 +210,108 @@ layout (run impl-2-01, trial A).
      - 0.141 / 0.141
 
 Sign-off's typical corner, which the flow does not time, gives +2.872 ns setup and +0.241 ns hold.
+
+Crosstalk bound
+---------------
+
+``make own-crosstalk`` with implementation 2's layouts and sign-off's parasitics of both levels (``build/impl2/own/
+crosstalk/bound.log``)::
+
+    PASS crosstalk bound: worst setup 0.584 ns, worst hold 0.116 ns with coupling x2.0 late and x0.0 early; at every
+    tabulated spacing, worst setup 0.044 ns, worst hold 0.106 ns; 2 levels, 4 modes, 2 corners
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup
+     - Bound
+     - Extended
+     - Hold
+     - Bound
+     - Extended
+   * - core func, bist, slow
+     - 0.700
+     - 0.584
+     - 0.044
+     - 0.402
+     - 0.398
+     - 0.352
+   * - core func, bist, fast
+     - 4.155
+     - 4.154
+     - 4.126
+     - 0.116
+     - 0.116
+     - 0.106
+   * - core shift, capture, slow
+     - 6.391
+     - 6.258
+     - 5.873
+     - 0.402
+     - 0.398
+     - 0.378
+   * - core shift, capture, fast
+     - 8.505
+     - 8.464
+     - 8.344
+     - 0.141
+     - 0.140
+     - 0.128
+   * - chip func, bist, slow
+     - 0.700
+     - 0.584
+     - 0.044
+     - 0.164
+     - 0.398
+     - 0.352
+   * - chip func, bist, fast
+     - 3.776
+     - 3.815
+     - 3.803
+     - 0.013
+     - 0.140
+     - 0.106
+   * - chip shift, capture, slow
+     - 6.900
+     - 6.779
+     - 6.394
+     - 0.402
+     - 0.398
+     - 0.378
+   * - chip shift, capture, fast
+     - 8.718
+     - 8.678
+     - 8.558
+     - 0.141
+     - 0.140
+     - 0.128
+
+At the flat chip the ordinary analysis reads less hold in func and bist (+0.013 ns at the fast corner) than the bound
+(+0.140 ns), and less setup at the fast corner, which the bound should not give; the core reads alike in all three.
+We have not found the cause; the bound's own figures pass either way, and sign-off's chip timing is in the chip's
+report.
+
+The chip
+--------
+
+The chip is release 1.0's database with this core's GDS merged in; ``make impl2-unchanged`` compares the core's
+abstract with release 1.0's but for the pins' antenna areas, which follow the new wiring. ``signoff run
+signoff/munia_chip_v2.toml -j 4 --record``, started on the layout above:
+
+- ``slack``: hold misses at one endpoint, ``hold/func/fast_1p32V_m40C: -0.02022 ns (at least 0), afe_frame to
+  u_core/afe_frame``, the same at the typical corner and in bist. The chip times the core through its Liberty views;
+  flat (``make own-flat-timing``) the same path keeps +0.013 ns, from the ``afe_frame`` pad to
+  ``u_core/u_afe.fall_frame_q``, whose clock comes 1.574 ns after the pad's edge at the fast corner. The shielded
+  ``afe_clk`` tree reaches the AFE's falling-half register later than release 1.3's, and the core's repairs keep its
+  own budget at the pin, not the chip's.
+- ``lvs``: ``error inside/munia_core: nothing shows that this macro is clean``, since the core's own sign-off is
+  open.
+- ``ir`` passed with 0.00% drop: the run drew no current into the core, where release 1.3's chip dropped 6.98 mV at
+  ``u_core``. Our grid current check then printed PASS at 0.0% of the limit, which we do not take as a pass.
+- Routing, antennas, placement, electrical limits, clocks, bench, gate-level simulation and coverage passed.
+
+Our own checks at the chip: scan shift, capture and BIST at the pads, flat timing (+0.700 ns setup, +0.013 ns hold
+over 4 modes at 2 corners), I/O supply drop (0.0039%), timing reports and the strict antenna deck passed; clock slew
+is N/A (no limit in the constraints) and clock figures print figures only. The rows of ``signoff/pending`` hold the
+three open items of both levels.

@@ -67,3 +67,7 @@ impl-2-01,munia_core,ECO 1's synthesis,"trial H, flow/impl2 before its first com
 impl-2-01,munia_core,ECO 1's synthesis,"trial K, flow/impl2 before its first commit",crosstalk bound extended (flow),0.051,0.00,0.108,,,,0,2258.9 x 1066.0,,,,
 impl-2-02,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,final (rules' extraction),0.762,0.00,0.142,,,,0,2258.9 x 1066.0,53.2,1280831,,
 impl-2-02,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,crosstalk bound extended (check),0.105,0.00,0.102,,,,0,2258.9 x 1066.0,53.2,1280831,,
+impl-2-03,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,final (sign-off),0.700,0.00,0.116,,,,0,2258.9 x 1066.0,53.5,1287287,,
+impl-2-03,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,crosstalk bound extended (own check),0.044,0.00,0.106,,,,0,2258.9 x 1066.0,53.5,1287287,,
+impl-2-03,munia_chip,release 1.0's chip database with the implementation 2 core,flow/impl2/settings.tcl,crosstalk bound extended (own check),0.044,0.00,0.106,,,,,2349.6 x 1179.4,,,,
+impl-2-03,munia_chip,release 1.0's chip database with the implementation 2 core,flow/impl2/settings.tcl,chip sign-off (Liberty views),,,-0.020,,,,,2349.6 x 1179.4,,,,
