@@ -309,9 +309,18 @@ signoff/munia_chip_v2.toml -j 4 --record``, started on the layout above:
   open.
 - ``ir`` passed with 0.00% drop: the run drew no current into the core, where release 1.3's chip dropped 6.98 mV at
   ``u_core``. Our grid current check then printed PASS at 0.0% of the limit, which we do not take as a pass.
-- Routing, antennas, placement, electrical limits, clocks, bench, gate-level simulation and coverage passed.
+- ``drc``: ``rule/metal1_pin_Offgrid: 2304`` Metal1 pin shapes off the 5 nm grid, from (2599.77, 540.46) in
+  ``munia_chip``. The core's own deck passed on its GDS and release 1.3's chip had no such marker; not yet traced.
+- ``levels``: ``munia_core: no run of its own has judged this GDS``. The core's GDS was streamed again after its
+  sign-off (the same layout, new stamped dates); in ``make signoff``'s order the core's run judges the GDS that the
+  chip merges.
+- Routing, antennas, placement, electrical limits, clocks, bench, gate-level simulation, coverage and mutants
+  passed::
+
+      SIGNOFF FAIL munia_chip_v2 (not signed off): 26 passed; failed: drc, lvs, slack, levels; not applicable:
+      frozen, rebuilt, faults, record
 
 Our own checks at the chip: scan shift, capture and BIST at the pads, flat timing (+0.700 ns setup, +0.013 ns hold
 over 4 modes at 2 corners), I/O supply drop (0.0039%), timing reports and the strict antenna deck passed; clock slew
 is N/A (no limit in the constraints) and clock figures print figures only. The rows of ``signoff/pending`` hold the
-three open items of both levels.
+open items of both levels.

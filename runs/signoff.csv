@@ -44,6 +44,21 @@ munia_chip_eco2,setup_slack_ns,1.65889
 munia_chip_eco2,synth_cells,43
 munia_chip_eco2,timed_endpoints,108
 munia_chip_eco2,wire_length_um,16649.7
+munia_chip_v2,bench_cycles_per_pair_symbol,24
+munia_chip_v2,cell_area_um2,234.058
+munia_chip_v2,core_area_um2,2.76989e+06
+munia_chip_v2,die_area_um2,5.45675e+06
+munia_chip_v2,excepted_endpoints,92
+munia_chip_v2,exceptions,11
+munia_chip_v2,hold_slack_ns,-0.02022
+munia_chip_v2,max_delays_ns,21.426
+munia_chip_v2,multicycles,6
+munia_chip_v2,period_ns,7.142
+munia_chip_v2,power_mw,4.80681
+munia_chip_v2,setup_slack_ns,1.70945
+munia_chip_v2,synth_cells,43
+munia_chip_v2,timed_endpoints,106
+munia_chip_v2,wire_length_um,16649.7
 munia_core,bench_cycles_per_pair_symbol,24
 munia_core,cell_area_um2,488939
 munia_core,core_area_um2,2.40788e+06
