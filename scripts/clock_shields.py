@@ -556,7 +556,6 @@ def main():
 
     sides = collections.Counter()       # clock wire side length by layer
     covered = collections.Counter()     # shielded side length by layer
-    metal = collections.Counter()       # shield metal by layer
     counts = collections.Counter()
     untied_length = collections.Counter()   # length of the pieces left out for want of a tie
     later = []                               # pieces without a rail that a shield crossing them may tie

@@ -14,10 +14,6 @@
 #   and its wire 0.64 um; a spacing of 0.60 um keeps the first two out and lets the wire in, 0.22 um off the shield.
 set cts_ndr none
 
-# SRAM CLOCKS
-# Shielded clock wires are slower, and two levels above its capture registers u_coef3's clock came after them at
-# the fast corner (0.010 ns); three levels let every SRAM lead its capture registers at both corners.
-set macro_clock_levels 3
 set clock_shield_rule CLOCK_SHIELD
 set clock_shield_spacing {Metal2 0.44 Metal3 0.60 Metal4 0.44 Metal5 0.60}
 # A special wire on Metal2 over a cell whose pins lie on Metal1 fails the placement check, so Metal2 carries no
@@ -26,6 +22,11 @@ set clock_routing_layers Metal3-Metal5
 if {[info exists ::env(IMPL2_CLOCK_HOOKS)] && $::env(IMPL2_CLOCK_HOOKS) ne ""} {
   source $::env(IMPL2_CLOCK_HOOKS)
 }
+
+# SRAM CLOCKS
+# Shielded clock wires are slower, and two levels above its capture registers u_coef3's clock came after them at
+# the fast corner (0.010 ns); three levels let every SRAM lead its capture registers at both corners.
+set macro_clock_levels 3
 
 # REPAIR ON THE BOUND
 # The crosstalk bound's factors on coupling (late, early) and the slack that the repair after routing aims for on the
