@@ -129,7 +129,9 @@ Sign-off
 --------
 
 ``signoff run -j 6 signoff/munia_core_v2.toml --record`` on this layout (1,857 s before, about 35 minutes here), the
-first run of the configuration, so its figures went to ``runs/signoff.csv`` and were not compared::
+first run of the configuration, so its figures went to ``runs/signoff.csv`` and were not compared (excerpt
+``runs/signoff_core_v2.txt``; the chip's is ``runs/signoff_chip_v2.txt`` and the bound's
+``runs/crosstalk_bound_impl2.txt``)::
 
     SIGNOFF FAIL munia_core_v2 (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels,
     faults, record
