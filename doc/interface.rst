@@ -81,7 +81,7 @@ Ports
    * - ``led_sync[3:0]``
      - out
      - static
-     - pair ``p`` decodes and is not erased
+     - high once pair ``p`` has released a decoded symbol since the engine reset, while it is not erased
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - ``clk``
@@ -193,9 +193,11 @@ A frame is 48 rising edges of ``spi_sclk`` with ``spi_cs_n`` low: bits 47 to 40 
 read, bits 46 to 40 the address), bits 39 to 32 are turnaround and ignored, bits 31 to 0 are data. ``spi_mosi`` is
 sampled on each rising edge. For a read, ``spi_miso`` changes after the rising edges that sample bits 32 to 1 and the
 master samples data bit ``i`` on the rising edge that samples MOSI bit ``i``. A write takes effect on the 48th edge; a
-frame that ends earlier is dropped. Extra edges after the 48th are ignored until ``spi_cs_n`` goes high. The SPI
-logic needs ``clk`` running and ``spi_cs_n`` high for at least 100 ns between frames. A read made while ``clk`` is
-stopped returns 0.
+frame that ends earlier is dropped. Extra edges after the 48th are ignored until ``spi_cs_n`` goes high.
+``spi_sclk`` may idle high or low between frames. The SPI logic needs ``clk`` running and ``spi_cs_n`` high for at
+least 100 ns between frames. A read made while ``clk`` is stopped returns 0 if it is the first frame since ``clk``
+stopped. Later frames are undefined until ``clk`` runs again: a read can return an earlier register value, and a
+write can be lost or act once ``clk`` runs.
 
 Registers
 ---------
@@ -297,7 +299,8 @@ differs between the two releases names the ``ID`` that has it.
      - ``COEF_CMD``
      - RW
      - 0
-     - write 1 to bit 0 to read, 1 to bit 1 to write the word at ``COEF_ADDR``; bit 8 reads 1 while busy
+     - write 1 to bit 0 to read, 1 to bit 1 to write the word at ``COEF_ADDR``; bits 1:0 read 0; bit 8 reads 1
+       while busy
    * - 0x11 to 0x14
      - ``COUNT0`` to ``COUNT3``
      - R, clear on write
@@ -334,7 +337,7 @@ path and both sides of the input FIFOs but no register. The SPI frame reset is `
      - SPI frame reset
    * - ``dd_data[3:0]``
      - low
-     - low at once, cutting a symbol in progress
+     - low at its next change point (within four ``clk`` cycles), cutting a symbol in progress
      - no effect
    * - ``dd_clk``
      - stopped low
@@ -371,7 +374,9 @@ the order is free, the design gives no guarantee and a test must accept either r
 
 SPI requests reach the ``clk`` domain one at a time, because a frame waits for the previous one to end. A read takes
 the register's value in one ``clk`` cycle, within four cycles after the eighth rising edge of ``spi_sclk``, so all
-32 bits come from the same cycle. A write acts within four ``clk`` cycles after the 48th edge.
+32 bits come from the same cycle. A write acts within four ``clk`` cycles after the 48th edge, in the same cycle
+whichever register it writes. A dropped sample or symbol sets its ``COUNTn`` field and ``IRQ_STATUS`` bit 5 in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -379,11 +384,11 @@ the register's value in one ``clk`` cycle, within four cycles after the eighth r
    * - Case
      - Outcome
    * - Software coefficient read while the pair's passes run
-     - served in cycle ``j`` of the pair's next slot; the word returned is the one that pass reads, before its own
-       LMS update
+     - served at the first cycle ``j`` of the pair's slot after the request; the word returned is the one that pass
+       reads, before its own LMS update
    * - Software coefficient write while the pair's passes run
-     - written in cycle ``j + 3`` of the pair's next slot in place of that word's LMS write-back, so the software
-       value wins for that pass and adapts from the next one
+     - served at the first cycle ``j`` of the pair's slot after the request and written in cycle ``j + 3`` in place
+       of that word's LMS write-back, so the software value wins for that pass and adapts from the next one
    * - Coefficient command while the engine is in reset or sweeping
      - held in ``COEF_CMD`` (busy) and served after the sweep
    * - Engine reset during a coefficient access

@@ -327,10 +327,11 @@ modes above. The sweep and a BIST march are the only writes that reach all coeff
 Software coefficient access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A coefficient access names a lane, a pair and a word index ``j`` (0 to 23). It is served in cycle ``j`` of the pair's
-next slot. A read takes the word from the capture register: when a pass runs, the value that the pass reads; when the
-slot is idle, port A reads it in that cycle. A write goes through port B in cycle ``j + 3``: when a pass runs, it
-replaces that word's LMS write-back; when the slot is idle, it is written alone. Either way the access is done within
+A coefficient access names a lane, a pair and a word index ``j`` (0 to 23). It is served at the first cycle ``j`` of
+the pair's slot after the request, or after the sweep when it waits for one. A read takes the word from the capture
+register: when a pass runs, the value that the pass reads; when the slot is idle, port A reads it in that cycle. A
+write goes through port B in cycle ``j + 3``: when a pass runs, it replaces that word's LMS write-back; when the slot
+is idle, it is written alone. Either way the access is done within
 101 cycles of the request (up to one frame to reach cycle ``j``, three cycles to the write and one for the done
 strobe), and a write takes effect from the pair's next pass on. Access during the reset sweep waits for the sweep to
 end.
@@ -357,7 +358,7 @@ The erased flag has hysteresis and a length limit (registers ``ERASE_HI``, ``ERA
 - a clear pair is marked erased when ``S' > ERASE_HI``, unless it is held off;
 - an erased pair is cleared when ``S' < ERASE_LO``, and its erased-symbol count restarts;
 - an erased pair whose erased-symbol count reaches ``ERASE_MAX`` (1 to 65,535; 0 turns the limit off) is released:
-  the flag clears, the pair's release bit in ``IRQ_STATUS`` is set, and the pair is held off;
+  the flag clears, the pair's release bit in ``IRQ_STATUS`` is set in the cycle after, and the pair is held off;
 - a held-off pair is not marked erased again until ``S'`` has fallen below ``ERASE_LO``, which ends the hold-off;
   the update that ends it marks the pair when ``S'`` is also above ``ERASE_HI`` (possible only with ``ERASE_LO``
   above ``ERASE_HI``).
@@ -366,7 +367,8 @@ The erased-symbol count is the number of symbols that have left the pair erased 
 update that sets the flag counts 1. At each later update that does not clear the pair, a count equal to or above
 ``ERASE_MAX`` releases it and any other count grows by one. A pair therefore carries the flag for at most
 ``ERASE_MAX`` consecutive symbols, and lowering ``ERASE_MAX`` below the count of an erased pair releases it at its
-next symbol.
+next symbol. For the result of a pass that starts at edge ``t``, the detector compares with ``ERASE_HI``,
+``ERASE_LO`` and ``ERASE_MAX`` at edge ``t + 36``.
 
 The hold-off keeps adaptation running after a timed release, so that a pair whose error comes from the filters
 themselves can converge rather than being frozen again at the next symbol.
@@ -399,6 +401,8 @@ For each subset ``D`` and result ``y``:
 - nearest point ``v_D = clamp((y + 256 * (31 - 2D) + 1024) >>> 11, 0, 7)``, at level ``P = 8 v_D + 2D - 31``;
 - distance ``g = min(|y - 256 P| >> 4, 127)``;
 - metric ``b_D = (g * g) >> 4`` (at most 1,008), and when the pair is erased ``b_D = (b_D * ERASE_WEIGHT) >> 4``.
+
+For the result of a pass that starts at edge ``t``, the decoder takes ``ERASE_WEIGHT`` at edge ``t + 38``.
 
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
@@ -444,12 +448,13 @@ because a pair releases 16 nibbles every 1,536 cycles and the serializer takes o
 Decoded-data output
 ~~~~~~~~~~~~~~~~~~~
 
-``dd_clk`` is ``clk`` divided by 4 and forwarded. Each ``dd_data[p]`` idles low and sends a symbol as a start bit (1)
-followed by its four bits, most significant first (``u``, ``v[2]``, ``v[1]``, ``v[0]``), one bit per ``dd_clk`` cycle,
-back to back while the pair's output FIFO (32 nibbles) holds data. Data on ``dd_data`` changes one ``clk`` cycle after
-the rising edge of ``dd_clk`` at the divider, so a receiver samples on the next rising edge with most of a period of
-setup and one ``clk`` cycle of hold. Only the chip reset stops the divider. An engine reset leaves ``dd_clk`` running
-and each line falls at its next change point, so ``dd_data`` never changes at another edge.
+``dd_clk`` is ``clk`` divided by 4 and forwarded, high for two ``clk`` cycles and low for two. Each ``dd_data[p]`` idles
+low and sends a symbol as a start bit (1) followed by its four bits, most significant first (``u``, ``v[2]``, ``v[1]``,
+``v[0]``), one bit per ``dd_clk`` cycle, back to back while the pair's output FIFO (32 nibbles) holds data. Data on
+``dd_data`` changes one ``clk`` cycle after the rising edge of ``dd_clk`` at the divider, so a receiver samples on the
+next rising edge with most of a period of setup and one ``clk`` cycle of hold. Only the chip reset stops the divider. An
+engine reset leaves ``dd_clk`` running and each line falls at its next change point, so ``dd_data`` never changes at
+another edge.
 
 Link indication
 ~~~~~~~~~~~~~~~
@@ -467,20 +472,23 @@ An AFE word is 16 bits, ``{pair[1:0], sample[13:0]}``, sent as four nibbles on `
 nibble first, on a rising, a falling, a rising and a falling edge of ``afe_clk``. ``afe_frame`` is high with the first
 nibble and low with the other three. A new ``afe_frame`` before the fourth nibble drops the partial word, counts a
 framing error and starts a new word. ``afe_frame`` high on a falling edge also drops the partial word and counts a
-framing error, but starts no word, because a word begins on a rising edge. Words cross to ``clk`` through an
-asynchronous FIFO of 8 words with Gray-coded pointers; the read side moves each word at once into its pair's sample
-buffer (2 samples). A word for a pair whose buffer is full is dropped and counted (``SAMPLE_DROPS``).
+framing error, whether or not a word is in progress, but starts no word, because a word begins on a rising edge.
+Words cross to ``clk`` through an asynchronous FIFO of 8 words with Gray-coded pointers; the read side moves each word
+at once into its pair's sample buffer (2 samples). A word is in its pair's sample buffer at most five ``clk`` cycles
+after the second rising ``afe_clk`` edge that follows its fourth nibble. A word for a pair whose buffer is full is
+dropped and counted (``SAMPLE_DROPS``).
 
 Framer bus
 ~~~~~~~~~~
 
 A framer symbol is one rising edge of ``fr_clk`` with ``fr_valid`` high, carrying ``fr_pair[1:0]`` and the code
 ``fr_sym[4:0]``. Symbols cross through an asynchronous FIFO of 8 entries; the read side keeps, per pair, the newest
-symbol that arrived since the pair's last pass. A pass takes that symbol and empties the place; with no symbol it
-takes level 0 and counts a missing symbol. A symbol that replaces one not yet used counts as dropped. So the
-sample-to-symbol offset is fixed: each pass uses the newest symbol that arrived since the pair's previous pass. A
-symbol that arrives just after its pass has taken a zero is used by the next pass only if no newer one arrives, and a
-backlog built while samples pause is discarded down to the newest symbol.
+symbol that arrived since the pair's last pass. A symbol is in its place at most five ``clk`` cycles after the next
+rising ``fr_clk`` edge after its own. A pass takes that symbol and empties the place; with no symbol it takes level 0
+and counts a missing symbol. A symbol that replaces one not yet used counts as dropped. So the sample-to-symbol offset
+is fixed: each pass uses the newest symbol that arrived since the pair's previous pass. A symbol that arrives just after
+its pass has taken a zero is used by the next pass only if no newer one arrives, and a backlog built while samples pause
+is discarded down to the newest symbol.
 
 Register port
 -------------

@@ -112,7 +112,7 @@ reason = "the SPI command and data words, held until the next frame and taken by
 [[crossing]]
 scheme = "other"
 from = ["u_spi.read_data_q"]
-reason = "register read data, held from two core cycles after the request and loaded by the frame eight spi_sclk edges later only once the acknowledge toggle has come back through u_ack_sync; the assertion read_data_stable in spi_slave checks that the word is steady while it is loaded"
+reason = "register read data, held from two core cycles after the request and loaded by the frame eight spi_sclk edges later when the acknowledge toggle through u_ack_sync equals the request toggle; with clk running that is only once the acknowledge has come back, and with clk stopped a later frame can load the word of an earlier read, which cannot change while clk is stopped; the assertion read_data_stable in spi_slave checks that the word is steady while it is loaded"
 
 [[crossing]]
 scheme = "other"
