@@ -19,6 +19,7 @@ include mk/chip.mk
 include mk/check.mk
 include mk/eco.mk
 include mk/eco2.mk
+include mk/eco3.mk
 include mk/handoff.mk
 include mk/eco_checks.mk
 include mk/extraction.mk

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source flow/load_corners.tcl
 source flow/stage_reports.tcl
 source $::env(ECO_PATCH)
+if {![info exists eco_prefix]} {
+  set eco_prefix eco1_
+}
 
 set reports $results/reports
 file mkdir $reports
@@ -175,6 +178,18 @@ foreach entry $eco_changed_registers {
   set data_pin [[find_inst $name] findITerm D]
   $data_pin disconnect
   $data_pin connect [spec_net $data]
+}
+
+# Loads that the patch feeds from a new register in place of an old one.
+set moved_loads {}
+if {[info exists eco_moved_loads]} {
+  foreach entry $eco_moved_loads {
+    lassign $entry name pin data
+    set load_pin [[find_inst $name] findITerm $pin]
+    $load_pin disconnect
+    $load_pin connect [spec_net $data]
+    lappend moved_loads [list $name $pin [[$load_pin getNet] getName]]
+  }
 }
 puts "eco: [llength $new_cells] cells added from the patch, [llength $new_registers] of them registers"
 
@@ -509,7 +524,7 @@ foreach endpoint $endpoints {
     if {$slack >= $eco_hold_margin} {
       break
     }
-    set stem eco1_hold[incr hold_cells]
+    set stem ${eco_prefix}hold[incr hold_cells]
     insert_buffer -load_pins [get_pins $endpoint] -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name $stem -net_name ${stem}_net
   }
 }
@@ -635,6 +650,12 @@ foreach entry $scan_record {
   puts $record [format "  %-36s chain %d ahead of %s  %.1f um" {*}$entry]
 }
 puts $record "chains [lmap chain $chains {llength $chain}]"
+if {[llength $moved_loads] > 0} {
+  puts $record "moved loads"
+  foreach entry $moved_loads {
+    puts $record [format "  %-36s %-4s now on %s" {*}$entry]
+  }
+}
 puts $record "nets routed again $touched"
 close $record
 puts "eco: [llength $added] cells added, [llength $swept] swept, [llength $resized] resized, [llength $moved] moved"

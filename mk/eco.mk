@@ -3,7 +3,7 @@
 # ECO's layout is a change on release 1.0's routed core database.
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/bench.patch eco/model.patch eco/rtl.patch
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.patched
@@ -59,7 +59,8 @@ eco-patch: $(ECO_PNR_DIR)/eco_patch.tcl
 $(ECO_PNR_DIR)/eco_patch.tcl: scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(addprefix --lef ,$(ECO_LEFS)) \
-	  $(foreach register,$(ECO_CHANGED),--changed '$(register)') --tcl $@ --report $(ECO_PNR_DIR)/eco_cones.txt
+	  $(foreach register,$(ECO_CHANGED),--changed '$(register)') --tcl $@.new --report $(ECO_PNR_DIR)/eco_cones.txt
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # THE ECO ON RELEASE 1.0'S ROUTED CORE
 # make rebuilds the release's database from committed files first; the ECO's stages read it and write their own

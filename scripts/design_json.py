@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes design.json (chip) and designs/munia_core.json (core) from the RTL folder and the bench settings, and
-the same for ECO 1 on the patched copy in build/eco/src."""
+the same for ECO 1 and ECO 3 on their patched copies in build/eco/src and build/eco3/src."""
 import json
 import pathlib
 import sys
@@ -17,11 +17,11 @@ CLOCKS = [
 ]
 
 
-ECO_SOURCE = "build/eco/src"
+ECO_SOURCES = {"eco": "build/eco/src", "eco3": "build/eco3/src"}
 
 
-def eco_path(path):
-    return f"{ECO_SOURCE}/{path}" if path.split("/")[0] in ("rtl", "model", "tb") else path
+def eco_path(source, path):
+    return f"{source}/{path}" if path.split("/")[0] in ("rtl", "model", "tb") else path
 
 
 def rtl_files():
@@ -59,21 +59,22 @@ def main():
     core["flow"] = {"config": "flow/settings.tcl", "sdc": ["constraints/munia_core.sdc"]}
     out = {"design.json": chip, "designs/munia_core.json": core}
 
-    # ECO 1: the same descriptions on the patched copy that make eco-src writes
-    patched = ROOT / ECO_SOURCE / "tb" / "bench.json"
-    if not patched.exists():
-        sys.exit(f"{patched.relative_to(ROOT)} is missing; run make eco-src first")
-    eco_bench = json.loads(patched.read_text())
-    for name, data in (("designs/munia_chip_eco.json", chip), ("designs/munia_core_eco.json", core)):
-        eco = json.loads(json.dumps(data))
-        eco["files"] = [eco_path(f) for f in eco["files"]]
-        eco["model"] = eco_path(eco["model"])
-        bench_files = [eco_path(f) for f in eco_bench["files"]]
-        if "instance" in eco["bench"]:
-            bench_files = [eco_path("rtl/munia_chip.sv")] + bench_files
-        eco["bench"] = dict(eco["bench"], files=bench_files, inc=[eco_path(f) for f in eco_bench["inc"]],
-                            plusargs=eco_bench["plusargs"], seconds=eco_bench["seconds"])
-        out[name] = eco
+    # ECO 1 and ECO 3: the same descriptions on the patched copies that make eco-src and eco3-src write
+    for eco_name, source in ECO_SOURCES.items():
+        patched = ROOT / source / "tb" / "bench.json"
+        if not patched.exists():
+            sys.exit(f"{patched.relative_to(ROOT)} is missing; run make {eco_name}-src first")
+        eco_bench = json.loads(patched.read_text())
+        for level, data in (("chip", chip), ("core", core)):
+            eco = json.loads(json.dumps(data))
+            eco["files"] = [eco_path(source, f) for f in eco["files"]]
+            eco["model"] = eco_path(source, eco["model"])
+            bench_files = [eco_path(source, f) for f in eco_bench["files"]]
+            if "instance" in eco["bench"]:
+                bench_files = [eco_path(source, "rtl/munia_chip.sv")] + bench_files
+            eco["bench"] = dict(eco["bench"], files=bench_files, inc=[eco_path(source, f) for f in eco_bench["inc"]],
+                                plusargs=eco_bench["plusargs"], seconds=eco_bench["seconds"])
+            out[f"designs/munia_{level}_{eco_name}.json"] = eco
     for name, data in out.items():
         text = json.dumps(data, indent=2) + "\n"
         if "--check" in sys.argv:

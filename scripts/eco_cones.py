@@ -4,14 +4,17 @@
 Each changed register's data input is traced back through combinational cells to registers, clock gates, SRAMs and
 ports. The cone's cells are copied under new names; its leaves are the nets that those sources drive in the
 database. New registers take the names of the patched netlist, so that equivalence pairs them with the RTL.
+
+Where the patch feeds existing logic from a new register in place of an old one (--moved OLD=NEW), the layout's
+netlist decides which loads move: a load of OLD whose endpoints all lie among NEW's endpoints in the patched netlist,
+and none among OLD's, moves to NEW; a load that reaches only other endpoints stays.
 """
 import argparse
 import re
 import sys
 
-SEQUENTIAL = re.compile(r"^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|RM_)")
-DATA_PINS = {"D"}
-PREFIX = "eco1_"
+SEQUENTIAL = re.compile(r"^(sg13g2_s?df|sg13g2_dl[lh]|sg13g2_s?lgcp|RM_)")
+TRANSPARENT = re.compile(r"^sg13g2_(buf_|dlygate)")
 
 
 def fail(message):
@@ -67,7 +70,12 @@ def read_netlist(path):
             continue
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)", pins):
-            if net.strip():
+            if net.strip().startswith("{"):
+                bits = [part for part in net.strip()[1:-1].split(",")]
+                for index, part in enumerate(bits):
+                    if part.strip():
+                        connections[f"{pin}[{len(bits) - 1 - index}]"] = net_name(part)
+            elif net.strip():
                 connections[pin] = net_name(net)
         cells[net_name(name)] = (master, connections)
     return ports, cells
@@ -82,6 +90,58 @@ def layout_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+def output_nets(master, pins, directions):
+    return [net for pin, net in pins.items() if directions[master].get(pin) == "OUTPUT"]
+
+
+LOADS = {}
+
+
+def loads_of(net, cells, directions):
+    if id(cells) not in LOADS:
+        loads = {}
+        for name, (master, pins) in cells.items():
+            for pin, pin_net in pins.items():
+                if directions[master].get(pin) == "INPUT":
+                    loads.setdefault(pin_net, []).append((name, pin))
+        LOADS[id(cells)] = loads
+    return LOADS[id(cells)].get(net, [])
+
+
+def signal_loads(net, cells, directions):
+    """Loads of a net, seen through buffers and delay cells."""
+    found = []
+    for cell, pin in loads_of(net, cells, directions):
+        master, pins = cells[cell]
+        if TRANSPARENT.match(master):
+            for output in output_nets(master, pins, directions):
+                found += signal_loads(output, cells, directions)
+        else:
+            found.append((cell, pin))
+    return found
+
+
+def endpoints(net, ports, cells, directions):
+    """Register, clock gate, SRAM and output port pins that a net reaches through combinational cells."""
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if ports.get(net) == "output":
+            found.add(net)
+        for cell, pin in loads_of(net, cells, directions):
+            master, pins = cells[cell]
+            if SEQUENTIAL.match(master):
+                found.add(f"{base_name(cell)}/{pin}")
+            else:
+                stack += output_nets(master, pins, directions)
+    return found
+
+
 # CONES
 def main():
     parser = argparse.ArgumentParser()
@@ -89,9 +149,14 @@ def main():
     parser.add_argument("release", help="release netlist of the same synthesis")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--changed", action="append", default=[], help="register that exists in both netlists")
+    parser.add_argument("--moved", action="append", default=[], help="OLD=NEW: registers whose loads move")
+    parser.add_argument("--layout", help="netlist of the routed database, needed with --moved")
+    parser.add_argument("--prefix", default="eco1_", help="name prefix of the copied cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if args.moved and not args.layout:
+        fail("--moved needs --layout")
 
     directions = read_lef_directions(args.lef)
     ports, cells = read_netlist(args.netlist)
@@ -161,11 +226,47 @@ def main():
             fail(f"no existing register of the register file shares the reset of {register}")
         reset_source[register] = sharing[0]
 
+    # MOVED LOADS
+    moved = []
+    kept = []
+    if args.moved:
+        layout_ports, layout_cells = read_netlist(args.layout)
+        for name, (master, _) in layout_cells.items():
+            if master not in directions:
+                fail(f"no LEF for {master}")
+        for pair in args.moved:
+            old, _, new = pair.partition("=")
+            old_cells = by_base.get(old, [])
+            new_cells = by_base.get(new, [])
+            if len(old_cells) != 1 or len(new_cells) != 1 or new_cells[0] not in new_registers:
+                fail(f"{pair}: the patched netlist must hold {old} and the new register {new} once each")
+            old_reach = endpoints(cells[old_cells[0]][1]["Q"], ports, cells, directions)
+            new_reach = endpoints(cells[new_cells[0]][1]["Q"], ports, cells, directions)
+            found = [name for name in layout_cells if base_name(name) == old and SEQUENTIAL.match(layout_cells[name][0])]
+            if len(found) != 1:
+                fail(f"register {old} matches {len(found)} cells of the layout")
+            for cell, pin in signal_loads(layout_cells[found[0]][1]["Q"], layout_cells, directions):
+                master, pins = layout_cells[cell]
+                if SEQUENTIAL.match(master):
+                    reach = {f"{base_name(cell)}/{pin}"}
+                else:
+                    reach = set()
+                    for output in output_nets(master, pins, directions):
+                        reach |= endpoints(output, layout_ports, layout_cells, directions)
+                if reach and reach <= new_reach and not reach & old_reach:
+                    moved.append((cell, pin, new_cells[0], sorted(reach)))
+                elif not reach & new_reach:
+                    kept.append((cell, pin, old, sorted(reach)))
+                else:
+                    fail(f"load {cell}/{pin} of {old} reaches {sorted(reach)}, which mixes {old}'s and {new}'s endpoints")
+            if not any(entry[2] == new_cells[0] for entry in moved):
+                fail(f"no load of {old} in the layout reaches only {new}'s endpoints")
+
     # PATCH
     def new_net(net):
         if net in drivers and drivers[net][0] in new_registers:
             return layout_name(net)
-        return PREFIX + net.strip("_").replace(".", "_")
+        return args.prefix + net.strip("_").replace(".", "_")
 
     def spec(net):
         if net in leaves:
@@ -180,13 +281,13 @@ def main():
     lines = ["# generated by scripts/eco_cones.py from the patched netlist; make eco writes it anew"]
     lines.append("set eco_cells {")
     for cell in union:
-        lines.append(f"  {{{PREFIX + cell.strip('_').replace('.', '_')} {cells[cell][0]}}}")
+        lines.append(f"  {{{args.prefix + cell.strip('_').replace('.', '_')} {cells[cell][0]}}}")
     lines.append("}")
     lines.append("set eco_cell_pins {")
     for cell in union:
         master, pins = cells[cell]
         for pin, net in sorted(pins.items()):
-            lines.append(f"  {{{PREFIX + cell.strip('_').replace('.', '_')} {pin} {spec(net)}}}")
+            lines.append(f"  {{{args.prefix + cell.strip('_').replace('.', '_')} {pin} {spec(net)}}}")
     lines.append("}")
     lines.append("set eco_new_registers {")
     for register in new_registers:
@@ -198,6 +299,12 @@ def main():
     for register in changed:
         lines.append(f"  {{{{{register}}} {spec(cells[register][1]['D'])}}}")
     lines.append("}")
+    if args.moved:
+        lines.append(f"set eco_prefix {args.prefix}")
+        lines.append("set eco_moved_loads {")
+        for cell, pin, register, _ in moved:
+            lines.append(f"  {{{{{layout_name(cell)}}} {pin} {{new {{{new_net(cells[register][1]['Q'])}}}}}}}")
+        lines.append("}")
     open(args.tcl, "w").write("\n".join(lines) + "\n")
 
     # REPORT
@@ -216,6 +323,12 @@ def main():
                      f"outputs, {sum(1 for kind in leaves.values() if kind[0] == 'port')} ports\n")
         for master in sorted(masters):
             report.write(f"  {master:24} {masters[master]:>5}\n")
+        if args.moved:
+            report.write(f"loads moved to a new register: {len(moved)}, loads kept: {len(kept)}\n")
+            for cell, pin, register, reach in moved:
+                report.write(f"  moved {cell}/{pin} to {base_name(register)}, reaching {' '.join(reach)}\n")
+            for cell, pin, register, reach in kept:
+                report.write(f"  kept  {cell}/{pin} on {register}, reaching {' '.join(reach)}\n")
     print(open(args.report).read(), end="")
 
 
