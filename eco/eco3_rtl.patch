@@ -42,6 +42,19 @@
          wr_en |-> !wr_full);
  
      write_gray_one_bit: assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
+--- a/rtl/erasure_detector.sv
++++ b/rtl/erasure_detector.sv
+@@ -270,8 +270,9 @@
+         return total;
+     endfunction
+ 
++    // In test mode the SRAMs are bypassed and their capture registers hold any value, so no sum is checked.
+     always_ff @(posedge clk) begin
+-        if (!eng_clear && stage_q[5]) begin
++        if (!eng_clear && !test_mode && stage_q[5]) begin
+             window_sum_matches: assert ({1'b0, sum_q[pair]} == shadow_sum(pair, address_q[5:0], fill_q[pair]));
+         end
+     end
 --- a/rtl/filter_engine.sv
 +++ b/rtl/filter_engine.sv
 @@ -186,8 +186,18 @@

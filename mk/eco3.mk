@@ -123,13 +123,19 @@ $(ECO3_CHIP_DIR)/final.gds: flow/chip/fill.py $(ECO3_CHIP_DIR)/final_sealed.gds
 eco3-equiv: $(ECO3_PNR_DIR)/final.odb
 	$(EQUIV_RUN) $(ECO3_PNR_DIR)/final.v $(ECO3_SYNTH_DIR)/files.f $(ECO3_DIR)/core/equiv $(ECO3_SYNTH_DIR)/stages
 
-# ECO 2's routed netlist, which lacks the mend, must not prove equal to the patched RTL.
+# The routed netlist with the sweep comparator's bit 0 put back on FFE_REF, the fault itself, must not prove equal.
 .PHONY: eco3-equiv-bad
-eco3-equiv-bad: $(ECO2_PNR_DIR)/final.odb $(ECO3_SYNTH_NETLIST)
-	$(EQUIV_RUN) $(ECO2_PNR_DIR)/final.v $(ECO3_SYNTH_DIR)/files.f $(ECO3_DIR)/bad/equiv $(ECO3_SYNTH_DIR)/stages \
-	  > $(ECO3_DIR)/bad/equiv.log 2>&1 && { echo "eco3-equiv-bad: ECO 2's netlist proved equal to the mended RTL"; exit 1; } || true
-	@grep -m1 'Verdict' $(ECO3_DIR)/bad/equiv.log || { echo "eco3-equiv-bad: no verdict in $(ECO3_DIR)/bad/equiv.log"; exit 1; }
-	@! grep -q 'Verdict: EQUIVALENT' $(ECO3_DIR)/bad/equiv.log
+eco3-equiv-bad: $(ECO3_PNR_DIR)/final.odb $(ECO3_SYNTH_NETLIST)
+	@mkdir -p $(ECO3_DIR)/bad/equiv_netlist
+	python3 scripts/netlist_fault.py $(ECO3_PNR_DIR)/final.v $(ECO3_DIR)/bad/equiv_netlist/final.v --pin A \
+	  --instance "$$(grep -F 'now on u_engine.sweep_ref_q\[0\]' $(ECO3_PNR_DIR)/reports/eco_changes.txt | awk '{ print $$1 }')" \
+	  --net '\u_regs.ffe_ref_q[0]'
+	$(EQUIV_RUN) $(ECO3_DIR)/bad/equiv_netlist/final.v $(ECO3_SYNTH_DIR)/files.f $(ECO3_DIR)/bad/equiv \
+	  $(ECO3_SYNTH_DIR)/stages > $(ECO3_DIR)/bad/equiv.log 2>&1 \
+	  && { echo "eco3-equiv-bad: the netlist with the fault proved equal to the mended RTL"; exit 1; } || true
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(ECO3_DIR)/bad/equiv.log \
+	  || { echo "eco3-equiv-bad: no verdict of a difference in $(ECO3_DIR)/bad/equiv.log"; exit 1; }
+	@echo "eco3-equiv-bad: $$(grep -o 'Verdict: NOT-EQUIVALENT.*' $(ECO3_DIR)/bad/equiv.log)"
 
 # UNCHANGED CHIP DATABASE
 # The chip's DEF and netlist must be release 1.0's byte for byte; a DEF with one pad moved must fail.
@@ -201,7 +207,7 @@ signoff-eco3:
 
 # FAILING CASES
 .PHONY: eco3-own-checks-bad
-eco3-own-checks-bad: eco3-unchanged-bad eco3-moved-bad eco3-equiv-bad
+eco3-own-checks-bad: eco3-unchanged-bad eco3-moved-bad eco3-equiv-bad eco3-bench-before
 
 # The whole routed ECO 3 core, drawn as route-image draws release 1.0's, and the changed area.
 .PHONY: eco3-route-image eco3-image
@@ -214,3 +220,38 @@ eco3-image: $(ECO3_PNR_DIR)/final.odb scripts/eco_image.tcl
 	  openroad -no_init -exit scripts/eco_image.tcl > $(ECO3_PNR_DIR)/logs/image.log 2>&1 \
 	  || { tail -n 20 $(ECO3_PNR_DIR)/logs/image.log; exit 1; }
 	@grep '^eco image' $(ECO3_PNR_DIR)/logs/image.log
+
+# BENCH OF THE PATCHED COPY
+# Every run of the patched tb/bench.json in Verilator and in the simulator, built inside the patched copy as
+# bench-verilator and bench-sim build the release's.
+ECO3_BENCH_BUILD := $(abspath $(ECO3_DIR)/bench)
+
+.PHONY: eco3-bench
+eco3-bench: $(ECO3_SRC)/.patched
+	@mkdir -p $(ECO3_BENCH_BUILD)
+	cd $(ECO3_SRC) && $(VERILATOR_TOP) --top munia_tb -Mdir $(ECO3_BENCH_BUILD)/verilator -o vbench $(BENCH_SOURCES) \
+	  > $(ECO3_BENCH_BUILD)/verilator_build.log 2>&1
+	cd $(ECO3_SRC) && tb/bench_runs.sh $(ECO3_BENCH_BUILD)/verilator_runs "" -- $(ECO3_BENCH_BUILD)/verilator/vbench \
+	  +verilator+seed+1
+	cd $(ECO3_SRC) && tb/bench_runs.sh $(ECO3_BENCH_BUILD)/sim_runs "$(call SIM_RANDOM_START,1)" -- \
+	  $(SIM_RUN) $(SIM_BENCH_FLAGS) $(BENCH_SOURCES) $(SIM_TOP_FLAG) munia_tb $(SIM_SEED_FLAG) 1
+	@echo "eco3 bench: every run passes in Verilator and in the simulator"
+
+# The runs whose last parts the patch adds (test=bist, test=fifo) must fail on the RTL without it: the bench's patch
+# alone on ECO 1's copy.
+ECO3_BEFORE := $(ECO3_DIR)/before
+
+.PHONY: eco3-bench-before
+eco3-bench-before: $(ECO_SRC)/.patched $(ECO3_PATCHES)
+	rm -rf $(ECO3_BEFORE)
+	mkdir -p $(ECO3_BEFORE)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO3_BEFORE)/src/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO3_BEFORE)/src < eco/eco3_bench.patch
+	cd $(ECO3_BEFORE)/src && $(VERILATOR_TOP) --top munia_tb -Mdir $(abspath $(ECO3_BEFORE))/verilator -o vbench \
+	  $(BENCH_SOURCES) > $(abspath $(ECO3_BEFORE))/verilator_build.log 2>&1
+	@for run in bist fifo; do \
+	  $(ECO3_BEFORE)/verilator/vbench +verilator+seed+1 +test=$$run +period_ns=7.142 > $(ECO3_BEFORE)/$$run.log 2>&1 \
+	    && [ "$$(grep -v '^- ' $(ECO3_BEFORE)/$$run.log | tail -n 1)" = "BENCH PASS" ] \
+	    && { echo "eco3-bench-before: $$run passed without the mend"; exit 1; }; \
+	  echo "eco3-bench-before: $$run fails without the mend: $$(grep -m1 'BENCH FAIL\|Assertion failed' $(ECO3_BEFORE)/$$run.log | cut -c1-150)"; \
+	done

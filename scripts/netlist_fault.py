@@ -62,9 +62,11 @@ def main():
     else:
         sys.exit("netlist fault: give --net or --net-of")
     old_net = net_on(target)
+    if new_net.startswith("\\"):
+        new_net += " "
 
     text = "".join(lines[target[1]:target[2] + 1])
-    lines[target[1]:target[2] + 1] = [connection.sub(f".{args.pin}({new_net})", text, count=1)]
+    lines[target[1]:target[2] + 1] = [connection.sub(lambda match: f".{args.pin}({new_net})", text, count=1)]
     with open(args.output, "w") as out:
         out.writelines(lines)
     print(f"netlist fault: {target[0]} {args.pin} moved from {old_net} to {new_net}")
