@@ -8,47 +8,49 @@ ci: ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
 	@echo "ci: 6 passed, 0 failed"
 
 # The ECO's descriptions name the patched copy, so it is made first.
-ci-descriptions: eco-src
+ci-descriptions: eco-src eco3-src
 	python3 scripts/design_json.py --check
 
-# From the RTL freeze on, the core's bench runs with coverage. The ECO core's bench runs on the patched copy.
-ci-function: chip-views eco-src
+# From the RTL freeze on, the core's bench runs with coverage. The ECO cores' benches run on the patched copies, ECO
+# 3's in the simulator too.
+ci-function: chip-views eco-src eco3-src
 	signoff run signoff/munia_chip.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
 	signoff run signoff/munia_core.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_core_function
 	signoff run signoff/munia_core_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_core_eco_function
+	signoff run signoff/munia_core_eco3.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_core_eco3_function
+	$(MAKE) eco3-bench-sim
 
 ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad own-antenna-bad decap-figures-bad \
         coupling-bound-test coupling-bound-bad
 
-# Release 1.0's core and implementation 2's, each through placement.
-ci-layout: place pnr-ci impl2-place impl2-pnr-ci
+# Release 1.0's core through placement, and the synthesis of ECO 3's patched RTL.
+ci-layout: place pnr-ci eco3-synth
 
-ci-equiv: place impl2-place
+ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v EQUIV_DIR=$(BUILD)/core/equiv_place
-	$(MAKE) impl2-equiv
 
-ci-early: place chip-views chip-early impl2-early
+ci-early: place chip-views chip-early
 	signoff run signoff/munia_core.toml --early $(PNR_DIR)/6_place.def --out $(SIGNOFF_OUT)/ci_core_early
 
 # FULL SIGN-OFF
 # Every layout from a clean checkout to GDS first: both levels of release 1.0, then ECO 1 on release 1.0's core and
-# its chip, then ECO 2 on ECO 1's core and its chip, then implementation 2's core and its chip. Then release 1.0's
-# runs (the core's before the chip's, then the project's own checks), ECO 1's (signoff-eco), ECO 2's (signoff-eco2)
-# and implementation 2's (signoff-impl2), which share no file and go side by side under make -j. Last, the crosstalk
-# bound's failing cases on the three older layouts; they run even when a sign-off run or an own check has failed, and
-# that failure then decides.
+# its chip, ECO 2 on ECO 1's core and its chip, and ECO 3 on ECO 2's core and its chip. Then release 1.0's runs (the
+# core's before the chip's, then the project's own checks), ECO 1's (signoff-eco), ECO 2's (signoff-eco2) and ECO 3's
+# (signoff-eco3), which share no file and go side by side under make -j. Last, the crosstalk bound's failing cases on
+# the three older layouts; they run even when a sign-off run or an own check has failed, and that failure then
+# decides. Implementation 2 (mk/impl2.mk, mk/impl2_signoff.mk) is not part of it.
 # SIGNOFF_FLAGS=--release gives every level the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-layouts signoff-release
 signoff:
 	$(MAKE) signoff-layouts
-	$(MAKE) -k signoff-release signoff-eco signoff-eco2 signoff-impl2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; \
+	$(MAKE) -k signoff-release signoff-eco signoff-eco2 signoff-eco3 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; \
 	  echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-crosstalk-bad
 	@exit $$(cat $(BUILD)/signoff.status)
 
 signoff-layouts: $(PNR_DIR)/final.gds $(VIEW_FILES) $(CHIP_PNR_DIR)/final.gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib \
-    $(CHIP_SYNTH_NETLIST) eco-layouts eco2-layouts impl2-layouts
+    $(CHIP_SYNTH_NETLIST) eco-layouts eco2-layouts eco3-layouts
 
 signoff-release:
 	$(MAKE) signoff-core SIGNOFF_CORE_FLAGS="$(SIGNOFF_FLAGS)"

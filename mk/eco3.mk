@@ -202,7 +202,7 @@ signoff-eco3:
 	signoff run signoff/munia_chip_eco3.toml -j $(CHIP_THREADS) --out $(ECO3_CHIP_SIGNOFF) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(ECO3_DIR)/chip_signoff.status
 	$(MAKE) eco3-own-checks; echo $$? > $(ECO3_DIR)/own_checks.status
-	$(MAKE) eco3-unchanged eco3-equiv
+	$(MAKE) eco3-unchanged eco3-equiv eco3-bench-sim
 	@exit $$(( $$(cat $(ECO3_DIR)/chip_signoff.status) || $$(cat $(ECO3_DIR)/own_checks.status) ))
 
 # FAILING CASES
@@ -226,16 +226,21 @@ eco3-image: $(ECO3_PNR_DIR)/final.odb scripts/eco_image.tcl
 # bench-verilator and bench-sim build the release's.
 ECO3_BENCH_BUILD := $(abspath $(ECO3_DIR)/bench)
 
-.PHONY: eco3-bench
-eco3-bench: $(ECO3_SRC)/.patched
+.PHONY: eco3-bench eco3-bench-verilator eco3-bench-sim
+eco3-bench: eco3-bench-verilator eco3-bench-sim
+
+eco3-bench-verilator: $(ECO3_SRC)/.patched
 	@mkdir -p $(ECO3_BENCH_BUILD)
 	cd $(ECO3_SRC) && $(VERILATOR_TOP) --top munia_tb -Mdir $(ECO3_BENCH_BUILD)/verilator -o vbench $(BENCH_SOURCES) \
 	  > $(ECO3_BENCH_BUILD)/verilator_build.log 2>&1
 	cd $(ECO3_SRC) && tb/bench_runs.sh $(ECO3_BENCH_BUILD)/verilator_runs "" -- $(ECO3_BENCH_BUILD)/verilator/vbench \
 	  +verilator+seed+1
+	@echo "eco3 bench: every run passes in Verilator"
+
+eco3-bench-sim: $(ECO3_SRC)/.patched
 	cd $(ECO3_SRC) && tb/bench_runs.sh $(ECO3_BENCH_BUILD)/sim_runs "$(call SIM_RANDOM_START,1)" -- \
 	  $(SIM_RUN) $(SIM_BENCH_FLAGS) $(BENCH_SOURCES) $(SIM_TOP_FLAG) munia_tb $(SIM_SEED_FLAG) 1
-	@echo "eco3 bench: every run passes in Verilator and in the simulator"
+	@echo "eco3 bench: every run passes in the simulator"
 
 # The runs whose last parts the patch adds (test=bist, test=fifo) must fail on the RTL without it: the bench's patch
 # alone on ECO 1's copy.

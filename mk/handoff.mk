@@ -2,15 +2,14 @@
 # Every view that chip integration receives, collected into build/handoff/ with a manifest of sizes, SHA-256 sums and
 # the commit. The chip's parasitics are those of its sign-off run, so make signoff comes first; the timing reports
 # and the BIST, scan and crosstalk results are those that make signoff leaves in the own checks' folder. The views are
-# implementation 2's, for release 2.0: release 1.3's function laid out again with shielded clock nets, inside release
-# 1.0's chip database. Its folders are set in mk/impl2_signoff.mk, which is read after this file, so the names below
-# are expanded only when the recipe runs.
+# ECO 3's: the core with ECO 1, the crosstalk reroute of ECO 2 and the sweep reference of ECO 3, inside release 1.0's
+# chip database.
 HANDOFF_DIR   := $(BUILD)/handoff
-HANDOFF_CORE_GDS      = $(IMPL2_PNR_DIR)/final.gds
-HANDOFF_VIEWS         = $(IMPL2_VIEWS_DIR)
-HANDOFF_CHIP_GDS      = $(IMPL2_CHIP_DIR)/final.gds
-HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT)/munia_chip_v2
-HANDOFF_OWN           = $(IMPL2_OWN_DIR)
+HANDOFF_CORE_GDS     := $(ECO3_PNR_DIR)/final.gds
+HANDOFF_VIEWS        := $(ECO3_VIEWS_DIR)
+HANDOFF_CHIP_GDS     := $(ECO3_CHIP_DIR)/final.gds
+HANDOFF_CHIP_SIGNOFF := $(SIGNOFF_OUT)/munia_chip_eco3
+HANDOFF_OWN          := $(ECO3_DIR)/own
 HANDOFF_MODES := func bist shift capture
 HANDOFF_SPEF  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_CORE   = munia_core.gds munia_core.lef munia_core.v $(foreach c,slow typ fast,munia_core_$(c).lib munia_core_$(c).spef) \
@@ -22,7 +21,7 @@ HANDOFF_LIST   = $(addprefix core/,$(HANDOFF_CORE)) $(addprefix chip/,$(HANDOFF_
                  reports/crosstalk.log
 
 .PHONY: handoff
-handoff: impl2-gds impl2-views impl2-chip-gds $(CHIP_VIEWS)/bondpad_70x70_slow.lib
+handoff: $(HANDOFF_CORE_GDS) $(ECO3_VIEW_FILES) $(HANDOFF_CHIP_GDS) $(CHIP_VIEWS)/bondpad_70x70_slow.lib
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/core $(HANDOFF_DIR)/chip $(HANDOFF_DIR)/doc $(HANDOFF_DIR)/reports/timing
 	cp $(HANDOFF_CORE_GDS) $(HANDOFF_DIR)/core/munia_core.gds
