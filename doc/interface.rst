@@ -391,6 +391,9 @@ same cycle.
        of that word's LMS write-back, so the software value wins for that pass and adapts from the next one
    * - Coefficient command while the engine is in reset or sweeping
      - held in ``COEF_CMD`` (busy) and served after the sweep
+   * - ``FFE_REF`` written during the reset sweep
+     - the sweep uses the value that ``FFE_REF`` had when it began, for every pair; the new value presets the next
+       sweep
    * - Engine reset during a coefficient access
      - the access is dropped and, still pending in ``COEF_CMD``, is served again after the sweep
    * - ``COEF_CMD`` written while busy

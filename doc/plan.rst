@@ -320,7 +320,9 @@ At the end of every engine reset (power-up, soft reset, BIST), a sweep of 96 cyc
 history word with zero and every coefficient word with zero, except the FFE reference tap of each pair (lane 0, word
 ``p*24 + FFE_REF``), which is written with 1.0. Word ``w`` (0 to 95) is written at the ``(w + 2)``-th edge at which the
 engine is out of reset, ``sweep_busy`` is high from the engine reset until that last write, and the frame counter
-starts at the next edge with cycle 0 of slot 0. So the receiver starts from
+starts at the next edge with cycle 0 of slot 0. The sweep takes ``FFE_REF`` at the first edge at which the engine is
+out of reset and uses that value for all 96 words, so every pair gets exactly one reference tap; a write that acts at
+that edge or later presets the next sweep. So the receiver starts from
 an open FFE and cancels nothing until it adapts; software can load coefficients over SPI and train with the slicer
 modes above. The sweep and a BIST march are the only writes that reach all coefficients at once.
 
