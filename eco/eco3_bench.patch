@@ -9,9 +9,9 @@
 +       framer symbol on every ``clk`` cycle and an AFE word every two cycles, so that both input FIFOs are offered
 +       more than eight words, and 10,000 cycles of random pattern data on every input with ``rst_n`` pulsed low now
 +       and then, in the last 6,000 each pulse followed by an SPI write frame on ``clk``, one of which clears
-+       ``SOFT_RESET`` and another starts BIST, so that the engine and BIST run in capture. No assertion may fail,
-+       ``scan_out`` stays low and every output is known at the strobe; ``ID`` and ``CTRL`` read their reset values
-+       after the chip reset that ends the run
++       ``SOFT_RESET`` and another starts BIST, so that the engine and BIST run in capture. No assertion may fail
++       and every output is known at the strobe (``scan_out`` carries the chains' last flops in the netlist, so its
++       value is free); ``ID`` and ``CTRL`` read their reset values after the chip reset that ends the run
       - DR-04, DR-12
 -     - 130,268
 -     - 0.94
@@ -177,7 +177,7 @@
              "slip":         run_slip();
 --- a/tb/munia_tb_runs.svh
 +++ b/tb/munia_tb_runs.svh
-@@ -1662,3 +1662,273 @@
+@@ -1662,3 +1662,271 @@
          if (value[6 + p] !== (offset <= 0))
              fail($sformatf("%s: IRQ_STATUS reads %03h", what, value[9:0]));
      endtask
@@ -280,8 +280,8 @@
 +    // holds the read sides of the input FIFOs and their write sides run on clk, so a framer symbol on every cycle,
 +    // and an AFE word every two cycles, fill the FIFOs, which must refuse the words beyond eight. Then every input
 +    // is random on every cycle, with rst_n pulsed low now and then, and in the last two parts SPI frames on clk
-+    // start the engine and BIST. No assertion may fail, scan_out stays low, and every output is known at the
-+    // tester's strobe, 10 ns before the next rising edge.
++    // start the engine and BIST. No assertion may fail, and every output is known at the tester's strobe, 10 ns
++    // before the next rising edge. scan_out is the last flop of each chain in the netlist, so only its value is free.
 +    localparam real CAPTURE_PERIOD = 40.0;
 +    bit capture_strobe = 0;
 +    int capture_unknown = 0;
@@ -294,14 +294,12 @@
 +    always @(negedge clk)
 +        if (capture_strobe) begin
 +            #(CAPTURE_PERIOD / 2.0 - 10.0);
-+            if ($isunknown({spi_miso, irq, dd_clk, dd_data, led_sync, bist_done, bist_fail})) begin
++            if ($isunknown({spi_miso, irq, dd_clk, dd_data, led_sync, bist_done, bist_fail, scan_out})) begin
 +                capture_unknown++;
 +                if (capture_unknown == 1)
-+                    note($sformatf("capture: unknown output, spi_miso %b irq %b dd_clk %b dd_data %b led_sync %b bist_done %b bist_fail %b",
-+                                   spi_miso, irq, dd_clk, dd_data, led_sync, bist_done, bist_fail));
++                    note($sformatf("capture: unknown output, spi_miso %b irq %b dd_clk %b dd_data %b led_sync %b bist_done %b bist_fail %b scan_out %b",
++                                   spi_miso, irq, dd_clk, dd_data, led_sync, bist_done, bist_fail, scan_out));
 +            end
-+            if (scan_out !== 4'h0)
-+                fail($sformatf("capture: scan_out is %b", scan_out));
 +        end
 +
 +    task automatic run_capture();
