@@ -11,13 +11,13 @@ ci: ci-descriptions ci-function ci-own ci-layout ci-equiv ci-early
 ci-descriptions: eco-src eco3-src
 	python3 scripts/design_json.py --check
 
-# From the RTL freeze on, the core's bench runs with coverage. The ECO cores' benches run on the patched copies, ECO
-# 3's in the simulator too.
+# From the RTL freeze on, the core's bench runs with coverage. ECO 1's bench runs on its patched copy in sign-off's
+# build, ECO 3's in the simulator, after sign-off's check of its description, to stay within CI's time.
 ci-function: chip-views eco-src eco3-src
 	signoff run signoff/munia_chip.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
 	signoff run signoff/munia_core.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_core_function
 	signoff run signoff/munia_core_eco.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_core_eco_function
-	signoff run signoff/munia_core_eco3.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_core_eco3_function
+	signoff run signoff/munia_core_eco3.toml -j $(THREADS) --only lock,design --out $(SIGNOFF_OUT)/ci_core_eco3_function
 	$(MAKE) eco3-bench-sim
 
 ci-own: model-test engine-bench own-grid-current-bad own-clock-slew-bad own-utilization-bad own-antenna-bad decap-figures-bad \
