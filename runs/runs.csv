@@ -71,3 +71,9 @@ impl-2-03,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,final (sign-off),
 impl-2-03,munia_core,ECO 1's synthesis,flow/impl2/settings.tcl,crosstalk bound extended (own check),0.044,0.00,0.106,,,,0,2258.9 x 1066.0,53.5,1287287,,
 impl-2-03,munia_chip,release 1.0's chip database with the implementation 2 core,flow/impl2/settings.tcl,crosstalk bound extended (own check),0.044,0.00,0.106,,,,,2349.6 x 1179.4,,,,
 impl-2-03,munia_chip,release 1.0's chip database with the implementation 2 core,flow/impl2/settings.tcl,chip sign-off (Liberty views),,,-0.020,,,,,2349.6 x 1179.4,,,,
+eco-3,munia_core,synthesis of the patched copy at f83ecfd (22892 cells; cones 12 and 4 registers),flow/eco_function.tcl on crosstalk-1,eco,0.735,0.00,0.164,0,0,0,0,2258.9 x 1066.0,53.3,1283290,,
+eco-3,munia_core,synthesis of the patched copy at f83ecfd (22892 cells),flow/eco_function.tcl on crosstalk-1,signoff,0.82,0.00,0.07,0,0,0,0,2258.9 x 1066.0,53.3,1283290,,
+eco-3,munia_chip,release 1.0's chip database (chip-05) with the ECO 3 core,flow/chip/settings.tcl,signoff,1.66,0.00,0.46,0,0,,0,2349.6 x 1179.4,88.6,2453681,,
+eco-3,munia_core,ECO 3's layout at f83ecfd with sign-off's parasitics,scripts/crosstalk_bound.tcl,crosstalk bound,0.47,0.00,0.04,,,,,2258.9 x 1066.0,53.3,1283290,,
+eco-3,munia_core,ECO 3's layout at f83ecfd with sign-off's parasitics,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.67,-15.27,-0.45,,,,,2258.9 x 1066.0,53.3,1283290,,
+eco-3,munia_chip,release 1.0's chip database with the ECO 3 core,scripts/crosstalk_bound.tcl with scripts/coupling_bound.py,crosstalk bound extended,-0.67,-15.27,-0.45,,,,,2349.6 x 1179.4,88.6,2453681,,

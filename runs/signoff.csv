@@ -44,6 +44,21 @@ munia_chip_eco2,setup_slack_ns,1.65889
 munia_chip_eco2,synth_cells,43
 munia_chip_eco2,timed_endpoints,108
 munia_chip_eco2,wire_length_um,16649.7
+munia_chip_eco3,bench_cycles_per_pair_symbol,24
+munia_chip_eco3,cell_area_um2,234.058
+munia_chip_eco3,core_area_um2,2.76989e+06
+munia_chip_eco3,die_area_um2,5.45675e+06
+munia_chip_eco3,excepted_endpoints,92
+munia_chip_eco3,exceptions,11
+munia_chip_eco3,hold_slack_ns,0.464307
+munia_chip_eco3,max_delays_ns,21.426
+munia_chip_eco3,multicycles,6
+munia_chip_eco3,period_ns,7.142
+munia_chip_eco3,power_mw,67.3906
+munia_chip_eco3,setup_slack_ns,1.65889
+munia_chip_eco3,synth_cells,43
+munia_chip_eco3,timed_endpoints,108
+munia_chip_eco3,wire_length_um,16649.7
 munia_chip_v2,bench_cycles_per_pair_symbol,24
 munia_chip_v2,cell_area_um2,234.058
 munia_chip_v2,core_area_um2,2.76989e+06
@@ -104,6 +119,21 @@ munia_core_eco2,setup_slack_ns,0.813662
 munia_core_eco2,synth_cells,22881
 munia_core_eco2,timed_endpoints,48659
 munia_core_eco2,wire_length_um,1.63268e+06
+munia_core_eco3,bench_cycles_per_pair_symbol,24
+munia_core_eco3,cell_area_um2,491202
+munia_core_eco3,core_area_um2,2.40788e+06
+munia_core_eco3,die_area_um2,2.45345e+06
+munia_core_eco3,excepted_endpoints,1796
+munia_core_eco3,exceptions,15
+munia_core_eco3,hold_slack_ns,0.068147
+munia_core_eco3,max_delays_ns,21.426
+munia_core_eco3,multicycles,6
+munia_core_eco3,period_ns,7.142
+munia_core_eco3,power_mw,62.5987
+munia_core_eco3,setup_slack_ns,0.817403
+munia_core_eco3,synth_cells,22892
+munia_core_eco3,timed_endpoints,48707
+munia_core_eco3,wire_length_um,1.63492e+06
 munia_core_v2,bench_cycles_per_pair_symbol,24
 munia_core_v2,cell_area_um2,495199
 munia_core_v2,core_area_um2,2.40788e+06
