@@ -96,9 +96,37 @@ a non-default rule and five nets of one decoder path are rerouted at twice the s
    * - ``reports/crosstalk.log``
      - new: the crosstalk bound on the released layouts, per level, mode and corner
 
+ECO 3 is release 1.3 with two faults of the frozen RTL mended inside the core partition (``runs/eco-3.rst``): the reset
+sweep takes ``FFE_REF`` once, so every pair gets exactly one FFE reference tap whatever the software writes during
+the sweep (see *Interface specification*, section "Contention and ordering"), and assertions of normal operation
+are off in test mode. ``make handoff`` collects its views. It is signed off at both levels but not released, since
+the extended crosstalk bound fails on its layouts as on release 1.3's. Against release 1.3's views (run eco-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ECO 3
+   * - software
+     - a write to ``FFE_REF`` that meets the reset sweep presets the next sweep; the ``ID`` stays 0x4D520002, so
+       software cannot tell ECO 3 from releases 1.1 to 1.3 by it
+   * - pinout, outline, supplies, clocks, modes, constraints, chip database and netlist
+     - unchanged
+   * - ``core/munia_core.lef``
+     - unchanged: SHA-256 ``43912583bfec619c386b9d27d3e445979912de1f3d61faa15ad515e4775c2ba3``, as in release 1.3
+   * - ``core/munia_core.v``, ``core/munia_core.gds``, ``chip/munia_chip.gds``
+     - new: 17 cells added (four registers, their hold muxes and buffers, one fanout buffer on a reset net), none of
+       release 1.3's moved, resized or removed, 35 nets routed again
+   * - ``core/munia_core_{slow,typ,fast}.lib`` and ``.spef``
+     - new, from the flow's own extraction as in release 1.3: the same 114 arcs, whose values move by up to 32 ps at
+       the slow corner, 18 ps at the typical and 10 ps at the fast one
+   * - scan chains
+     - 948, 949, 948 and 948 flops (were 947, 948, 947, 947)
+
 Implementation 2 lays release 1.3's function out again inside the core partition, with shielded clock nets
-(``doc/plan.rst``, "Implementation 2"). It is to be release 2.0 once a clean run signs it off; ``make handoff``
-collects its views. Against release 1.3's views (runs impl-2-03 and crosstalk-1):
+(``doc/plan.rst``, "Implementation 2"). It is set aside unfinished and no longer in ``make handoff``. Against
+release 1.3's views (runs impl-2-03 and crosstalk-1):
 
 .. list-table::
    :header-rows: 1
