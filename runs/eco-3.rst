@@ -217,6 +217,29 @@ The extended bound's miss is release 1.3's, which ECO 3 leaves as it was: ``sign
 ``eco3_own_crosstalk``, so no run with the release bars can pass and ECO 3 is not a release. The cause and the
 remedy stand in ``runs/crosstalk-2.rst`` and ``runs/impl-2-03.rst``; a change in metal alone cannot close it.
 
+Mutants in ECO 3's lines
+------------------------
+
+Sign-off's draws over the whole design put no mutant in ECO 3's lines. ``make eco3-mutants`` therefore draws with
+seeds 1, 2 and 3 inside the filter engine's own code alone (``signoff/munia_core_eco3_engine.toml``: the engine's
+units and the other units of the top are simulated as written) and judges the mutants on the lines that
+``eco/eco3_rtl.patch`` adds (``scripts/eco_mutants.py``). Of 16 mutants there, 15 are caught: the comparator's output
+inverted and stuck at either value, the hold condition inverted and stuck, and bits of the held value inverted or
+stuck. One survives: ``sweep_ref_q`` without its reset (seed 1, mutant 16). No pin can show it. The registers load
+``FFE_REF`` in every cycle in which the sweep does not write, and the sweep's first write comes at the second edge
+after any reset, so the value that the reset would give is replaced at the first edge, before anything reads it;
+while the reset is on, no coefficient write is enabled. The check therefore fails, and ``signoff/pending`` holds it
+as ``eco3_mutants`` with this argument; the design and the draw stay as they are.
+
+The same draws left survivors outside ECO 3's lines, in release 1.0's code, where these draws, unlike sign-off's,
+fall densely: seed 1 ``error_valid[2]`` stuck at 1 at the scheduler, ``pass_mu_ffe[2]`` at lane 2, ``test_mode``
+stuck at 0 at ``u_rst_clk``, ``rst_n`` stuck at 0 at ``u_coef0`` (an input that only assertions read) and
+``~test_mode`` stuck at 1 in ``input_arst_n``; seed 2 ``op_pair[0]`` at lane 2, the same ``~test_mode`` and
+``software_data[5]`` at lane 3; seed 3 ``filter_enable[2]`` at lane 2, ``pass_mu_dfe[2]`` at lane 0 and
+``eng_clear_q`` without its reset. Several sit on inputs that their lane does not use, but they are not all
+analysed. The two in the test-mode reset (the synchronizer's bypass and the input FIFOs' write-side reset) and
+``software_data[5]`` at lane 3 may be visible at the pins and want better tests; they stay open.
+
 Picture
 -------
 
@@ -229,6 +252,5 @@ Not done
 
 - The ID stays 0x4D520002, as the change asks nothing else of the RTL, so software cannot tell ECO 3 from releases
   1.1 to 1.3 by reading it.
-- No mutant draw was aimed at ECO 3's lines; the register-file draws of ECO 1 (``make eco-mutants``) do not reach
-  the filter engine.
+- The survivors of the engine draws outside ECO 3's lines (above) have no better test yet.
 - The capture part starts from a chip reset, not from a random scan load, which the bench cannot apply.
