@@ -5,8 +5,9 @@ ECO 3 mends two faults of the RTL frozen at release 1.0, as a change on release 
 crosstalk-1). The RTL, model and benches of the release stay as they are: ``eco/eco3_rtl.patch`` and
 ``eco/eco3_bench.patch`` go onto ECO 1's patched copy, the copy is synthesized with the release's script, and
 ``flow/eco_function.tcl`` edits ECO 2's routed database. ``make eco3`` runs it all from committed files, with release
-1.0, ECO 1 and ECO 2 rebuilt first. The figures below come from that flow at commit c38949d (run **eco-3**) and from
-its sign-off runs with ``--record`` (``runs/signoff_core_eco3.txt``, ``runs/signoff_chip_eco3.txt``).
+1.0, ECO 1 and ECO 2 rebuilt first. The layout came from that flow at commit 1a1d745 and stays the same through
+commit f83ecfd, whose files the sign-off runs with ``--record`` read (run **eco-3**, ``runs/signoff_core_eco3.txt``,
+``runs/signoff_chip_eco3.txt``).
 
 The faults
 ----------
@@ -36,9 +37,9 @@ The mends
   is the same cause, a check of normal operation on legal capture input. No other assertion fired in that phase.
 
 Every other register that a unit uses over several cycles of one operation was read for the first fault. The step
-sizes, enables and the adaptation decision are taken at cycle 0 of a pass, the erasure weight with each symbol, and
-the coefficient access fields when the access is accepted; the slicer mode and the erasure thresholds are used in a
-single cycle of each result. The sweep was the only case.
+sizes, enables and the adaptation decision are taken once at the start of a pass, the erasure weight with each
+symbol, and the coefficient access fields when the access is accepted; the slicer mode and the erasure thresholds
+are used in a single cycle of each result. The sweep was the only case.
 
 Tests
 -----
@@ -67,9 +68,10 @@ in the patched copy):
 
 With the patch all twelve runs pass in Verilator (16 s) and in the simulator (11 s), ``make eco3-bench``. The
 patched bench cannot be built with ``LANES`` of 3: the chip instantiates the core with its default and the model is
-set up for four lanes. Built in a scratch copy with the core's default set to 3, the two added parts failed without
-the patch and passed with it as at 4 (the simulator's ``window_sum_matches`` aside, before that mend), while the
-existing runs failed on the model, so no figure at 3 lanes is claimed.
+set up for four lanes. Built in a scratch copy with the core's default set to 3, the first version of the two added
+parts, then runs of their own, failed without the patch and passed with it as at 4 (the simulator's
+``window_sum_matches`` aside, before that mend), while the existing runs failed on the model, so no figure at 3 lanes
+is claimed.
 
 Size of the change
 ------------------
@@ -88,8 +90,8 @@ record is ``build/eco3/core/pnr/eco_cones.txt``:
    * - new registers and their cones
      - 4 registers, 12 cone cells (the hold mux of each bit and the buffering of ``sweep_write_q``)
    * - loads moved
-     - 4, the inputs of the sweep comparator (``_20746_``, ``_20747_``, ``_20748_`` and ``_20750_``), each reaching only ``B_DIN[22]`` of lane 0's
-       coefficient memory
+     - 4, the inputs of the sweep comparator (``_20746_``, ``_20747_``, ``_20748_`` and ``_20750_``), each
+       reaching only ``B_DIN[22]`` of lane 0's coefficient memory
    * - loads kept on ``FFE_REF``
      - 12: each bit's own hold mux, the SPI read data and the scan chain
    * - cells added by the stage
@@ -104,17 +106,17 @@ record is ``build/eco3/core/pnr/eco_cones.txt``:
    * - core LEF
      - byte for byte ECO 2's
 
-The new flops hang on ``clk`` leaves that had 7 loads, 22 to 50 um from their sinks. Chains 2 and 3 took theirs 213
+The new flops hang on ``clk`` leaves that had 7 loads, 22 to 50 um from their sinks. Chains 3 and 2 took theirs 213
 and 226 um from the register they go ahead of. The least hold at the ECO's endpoints in the flow was 0.173 ns.
 
 Equivalence
 -----------
 
 ``make eco3-equiv`` proves the routed netlist with its scan chains equal to the patched RTL, in about a minute:
-``Verdict: EQUIVALENT (exit 0)``, with 89,894 instances of the candidate dropped by the checker. The same netlist with the
-comparator's bit 0 put back on ``FFE_REF`` gives ``Verdict: NOT-EQUIVALENT (exit 1)`` (``make eco3-equiv-bad``).
-ECO 2's own routed netlist against the patched RTL ended ``INCONCLUSIVE (exit 2)``, since its search found no
-pairing of the registers; that case is not used.
+``Verdict: EQUIVALENT (exit 0)``, with 89,894 instances of the candidate dropped by the checker. The same netlist
+with the comparator's bit 0 put back on ``FFE_REF`` gives ``Verdict: NOT-EQUIVALENT (exit 1)`` (``make eco3-equiv-
+bad``). ECO 2's own routed netlist against the patched RTL ended ``INCONCLUSIVE (exit 2)``, since its search found
+no pairing of the registers; that case is not used.
 
 Sign-off
 --------
