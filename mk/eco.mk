@@ -197,12 +197,17 @@ eco-own-checks-bad: eco-swept-bad eco-chip-unchanged-bad eco-clock-figures-bad e
 ECO_MUTANT_SEEDS ?= 1 2 3
 ECO_MUTANT_DRAWS  = $(foreach seed,$(ECO_MUTANT_SEEDS),$(SIGNOFF_OUT)/eco_mutants_regs$(seed)/mutants/mutants.csv)
 
+# $(call mutant_draws,CONFIG,OUT_STEM,SEEDS): one mutants-only sign-off run for each seed, in OUT_STEM followed by the
+# seed.
+define mutant_draws
+for seed in $(3); do \
+  signoff run -j $(THREADS) $(1) --only mutants --seed $$seed --out $(2)$$seed | tail -n 1; done
+endef
+
 .PHONY: eco-mutants eco-mutants-bad
 eco-mutants:
 	@mkdir -p $(ECO_DIR)/own
-	for seed in $(ECO_MUTANT_SEEDS); do \
-	  signoff run -j $(THREADS) signoff/munia_core_eco_regs.toml --only mutants --seed $$seed \
-	    --out $(SIGNOFF_OUT)/eco_mutants_regs$$seed | tail -n 1; done
+	$(call mutant_draws,signoff/munia_core_eco_regs.toml,$(SIGNOFF_OUT)/eco_mutants_regs,$(ECO_MUTANT_SEEDS))
 	python3 scripts/eco_mutants.py eco/rtl.patch $(ECO_MUTANT_DRAWS) > $(ECO_DIR)/own/eco_mutants.log 2>&1 || true
 	@cat $(ECO_DIR)/own/eco_mutants.log
 	@$(call own_record,eco_mutants,$(ECO_DIR)/own/eco_mutants.log,$$(tail -n 1 $(ECO_DIR)/own/eco_mutants.log | sed 's/^FAIL [^:]*: //'))

@@ -270,9 +270,7 @@ ECO3_MUTANT_DRAWS  = $(foreach seed,$(ECO3_MUTANT_SEEDS),$(SIGNOFF_OUT)/eco3_mut
 .PHONY: eco3-mutants
 eco3-mutants: $(ECO3_SRC)/.patched
 	@mkdir -p $(ECO3_DIR)/own
-	for seed in $(ECO3_MUTANT_SEEDS); do \
-	  signoff run -j $(THREADS) signoff/munia_core_eco3_engine.toml --only mutants --seed $$seed \
-	    --out $(SIGNOFF_OUT)/eco3_mutants_engine$$seed | tail -n 1; done
+	$(call mutant_draws,signoff/munia_core_eco3_engine.toml,$(SIGNOFF_OUT)/eco3_mutants_engine,$(ECO3_MUTANT_SEEDS))
 	python3 scripts/eco_mutants.py eco/eco3_rtl.patch $(ECO3_MUTANT_DRAWS) > $(ECO3_DIR)/own/eco3_mutants.log 2>&1 || true
 	@cat $(ECO3_DIR)/own/eco3_mutants.log
 	@$(call own_record,eco3_mutants,$(ECO3_DIR)/own/eco3_mutants.log,$$(tail -n 1 $(ECO3_DIR)/own/eco3_mutants.log | sed 's/^FAIL [^:]*: //')$$(grep -q 'sweep_ref_q is never reset' $(ECO3_DIR)/own/eco3_mutants.log && echo '; the survivor leaves sweep_ref_q without its reset, which no pin shows: the sweep loads it at the first edge after any reset, before its first write (runs/eco-3.rst)'))
